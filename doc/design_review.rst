@@ -1,0 +1,114 @@
+==========================================
+Dosso-DSMEM design review
+==========================================
+
+The architecture was reviewed before any design work by engineers who had no part in it and
+were given only the requirements and the architecture. They worked concrete cases through it
+step by step and recomputed its budgets. Every fault that they could show is listed below with
+its failing case, its severity, the fix now in the specification and the test or run that
+covers it. Testbench runs are named by their plusargs (``+test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Core 1 reads word W of core 0 and then writes W. At core 0 ``rd_ready`` is low and
+       ``wr_ready`` high, so the write is accepted first and the read returns the new value,
+       because reads held no hazard entry.
+     - Serious
+     - Every request, reads included, holds a hazard entry until its last shared-memory access
+       is accepted. A read returns the word as it stood when the memory accepted it.
+     - ``+test=ordering``, message and target-pipeline models
+   * - R2
+     - Atomics forward from a result that no longer exists: (a) an add behind a pending plain
+       write to W takes the ALU result of another word, (b) add W, add X, add W without stalls
+       meets the result of X, (c) a forwarded atomic holds no entry, so a later read passes its
+       write-back. Counter updates are lost.
+     - Serious
+     - An atomic forwards only when it enters the ALU directly after an atomic on the same word.
+       Any other hit waits. Every atomic, forwarded or not, holds its entry until its write-back
+       is accepted.
+     - ``+test=atomics`` with a running-sum check of (a), (b) and (c), target-pipeline model
+   * - R3
+     - The kit's simulation model of the 64x64 register file is single-port, so the netlist
+       cannot bind to it, and both kit models OR write data into the array. A table entry
+       reused with tag 0x01 after 0x02 reads back 0x03.
+     - Serious
+     - The project models each macro itself, with the pins of its LEF, a masked write that
+       replaces the selected bits, and the old data returned by a read of an entry written in
+       the same cycle. Sign-off uses these models.
+     - ``+test=workload`` on RTL and on netlists, which reuses every table entry and ROB slot
+       with changing data
+   * - R4
+     - Single-word atomics give one word a cycle at two lanes, a ratio of 0.5. A CAS carries at
+       most two words, so three or four lanes are never reached with it.
+     - Minor
+     - The atomic figure is measured on full-mask atomics other than CAS. The specification
+       states the rates of single-word atomics and CAS.
+     - ``+test=workload`` figures ``atomic_lanes`` and ``atomic_words_per_cycle``, rate checks
+       in ``+test=atomics``
+   * - R5
+     - With membership 0x0F and barrier 2 waiting for core 3, ``preset_n`` pulses. The
+       continuous membership transfer then carries the register's reset value: 0x00 fails
+       every request and completes every barrier each cycle, 0xFF admits foreign cores and
+       hangs barrier 2.
+     - Serious
+     - The membership register has a VALID bit that ``preset_n`` clears and the first write
+       sets. The core domain takes only valid copies. A barrier completes only for a non-empty
+       membership.
+     - ``+test=reset_apb`` in mid-traffic with a barrier half arrived, ``+test=apb`` with a
+       write of membership 0
+   * - R6
+     - Twenty responses wait in core 4's ROB with ``rsp_ready`` low when ``rst_n`` pulses. Their
+       load enables stay low, so the gated slot state keeps them present, and stale responses
+       are delivered after the reset or the slots leak.
+     - Serious
+     - Every clock gate's enable includes the synchronous reset, and valid bits, pointers and
+       counters are never on a gated clock.
+     - ``+test=reset_core`` with ``rsp_ready`` low, four-state reset simulation
+   * - R7
+     - ``rst_n`` falls in mid-cycle while ``req_ready`` is high, so core 2 counts a transfer at
+       the next edge that the port register drops. The same holds for ``smem_wr_valid`` and
+       ``apb_pready``.
+     - Serious
+     - The handshake outputs are gated by their domain's reset synchronizer output, which
+       asserts asynchronously, as the last gate before the port.
+     - Assertion in ``+test=reset_core`` and ``+test=reset_apb`` that no handshake completes
+       on the edge after a reset asserts
+   * - R8
+     - The vertical cut at mid-width carries 2,464 flit wires, while a central crossbar band
+       30 um wide offers about 1,000 M4 and M6 tracks.
+     - Serious
+     - The crossbars are spread over the die, with each output multiplexer in its output's
+       slice. The midline cut is budgeted at about half of M4 and M6, the macros stay off the
+       midline and the M9 straps are few.
+     - Global-route trial, with overflow and congestion at the midline
+   * - R9
+     - Cores 0 and 4 both send to core 3. The loser must learn of it in the same cycle from an
+       arbiter about 190 um away. A registered grant halves the throughput to 64 bytes a cycle,
+       and staging every output costs about 19,700 flops.
+     - Serious
+     - The arbiters sit at the die centre, the grant returns in the same cycle and the select
+       travels to the output slice. The path is budgeted at 800 ps at the slow corner.
+     - Placed timing, group grant
+   * - R10
+     - A read needs a response slot until the crossbar takes its response, at least four flits
+       (552 flops), and the ROB slot state is 704 flops, both above the unit budgets.
+     - Minor
+     - The target unit is budgeted at 1,100 flops and the ROB at 850, about 56,000 cells in all.
+       The response slots are sized from the read latency, five at one to three lanes and six
+       at four. The first synthesis sets the atomic lanes.
+     - First synthesis, with its cell count by unit, and the read rate of ``+test=workload``
+
+The cases below were worked through and held: the request table full while responses return,
+``rsp_ready`` low for 100 cycles, the membership handshake with either side reset in
+mid-transfer, one target stalled behind its credits, the pin counts per slice, the 5-cycle and
+7-cycle paths, the port budgets, the insertion delay from the south-west corner (310 to 325 ps in
+LVT), the table and ROB sizes against 128 bytes a cycle, and static IR drop at an M9 pitch of
+30 um or less.

@@ -1,0 +1,802 @@
+==========================================
+Dosso-DSMEM specification
+==========================================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+``dsmem`` is the distributed shared-memory fabric of one GPU processing cluster. It links eight
+cores so that the thread blocks of the cluster can read, write and run 32-bit atomics on each
+other's shared memory. The block is implemented flat, as one hardened level, on ASAP7 at
+1.0 GHz. The GPU carries sixteen of these blocks, two per processing cluster.
+
+Each core has a request port, a response port and a shared-memory port. A core sends an
+operation on its request port. The fabric checks it, records it in the core's request table,
+reserves a slot in the core's reorder buffer (ROB) and sends it through the request crossbar to
+the target core. There the target unit performs it on the target's shared-memory port, through
+the atomic ALU for atomics, and its response returns through the response crossbar to the
+requester's ROB, which delivers responses in request order. A barrier unit combines arrivals
+for 16 cluster barriers, and an APB register file on its own clock sets the cluster membership
+and reports errors.
+
+Every request and every response is a single flit that carries its header, transaction ID,
+address and data in one beat, as the network messages of the 2GRVI Phalanx do (2GRVI Phalanx
+WIP Report, section IV). The cluster follows the shared-memory cluster of GRVI Phalanx, in
+which eight processing elements reach a shared cluster memory through a crossbar (GRVI Phalanx
+Update, slide "GRVI Cluster: 8 PEs, Shared RAM, More"). Both documents are listed in
+section 13.
+
+The main figures of the block are listed below.
+
+=====================================  ====================================================
+Item                                   Figure
+=====================================  ====================================================
+Cores                                  8, each a requester and a target
+Request and response flits             170 and 135 bits (138 with the destination)
+Throughput without contention          One request and one response per core per cycle,
+                                       128 bytes a cycle each way over the eight cores
+Request to shared-memory port          At most 5 cycles
+Read data to response                  At most 7 cycles
+Atomic after atomic on one word        1 cycle
+Atomic lanes per target                ``ATOMIC_LANES``, 1 to 4, planned at 2
+Request table per core                 32 entries in one 32x46 register file
+ROB per core                           64 slots of 128 bits in two 64x64 register files
+Barriers                               16, with phase bits
+Cells, flops, macros (estimates)       About 56,000 cells, 23,000 flops and 24 macros
+Clocks                                 ``clk`` 1.0 GHz, ``pclk`` 100 MHz, asynchronous
+=====================================  ====================================================
+
+1.2 Documents
+-------------
+
+What is seen at the ports and registers is specified in the interface specification, which is
+the reference for the testbench and the reference model. The internal unit interfaces and the
+pipeline are in the microarchitecture document. The units are described in the unit documents
+Core path units, Target unit and Fabric units. The review of the architecture and the tests
+that cover its findings are kept in the design review. This document specifies the units,
+clocking, floorplan, clock tree, power grid, targets and protocol models of the block.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units are listed below with the cell and flop estimates of the architecture, per copy.
+Eight copies exist of each per-core unit.
+
+======================  ===============================  ========================  ==========
+Unit                    Module                           Job                       Cells
+                                                                                   (flops)
+======================  ===============================  ========================  ==========
+Request stage           ``dsmem_req_in``                 Port buffer, checks,      1,100
+                                                         allocation, fence hold,   (400)
+                                                         crossbar input flit
+Request table           ``dsmem_reqtab``                 32 entries, free list,    400 (60)
+                                                         count of outstanding
+                                                         writes and atomics
+Reorder buffer          ``dsmem_rob``                    64 slots, slot state,     1,600
+                                                         bypass, response port     (850)
+Target unit             ``dsmem_target``                 Target queue, hazard      1,900
+                                                         table, shared-memory      (1,100)
+                                                         port, response slots
+Atomic ALU              ``dsmem_atomic_alu``             ``ATOMIC_LANES`` lanes,   800 (100)
+                                                         forwarding loop
+Request crossbar        ``dsmem_xbar``                   8x8, 170 bits, credits    4,900
+                                                                                   (1,400)
+Response crossbar       ``dsmem_xbar``                   8x8, 135 bits             4,000
+                                                                                   (1,100)
+Barrier unit            ``dsmem_barrier``                16 barriers               500 (150)
+APB and crossings       ``dsmem_apb_regs``,              Registers, error log,     600 (250)
+                        ``dsmem_error_log``,             both crossings
+                        ``dsmem_cdc_handshake``
+======================  ===============================  ========================  ==========
+
+The total is about 56,000 cells with 23,000 flops at two atomic lanes, and each lane adds about
+3,500 cells over the eight targets. Every synchronizer, clock gate and SRAM stands behind its
+wrapper (``dsmem_sync``, ``dsmem_reset_sync``, ``dsmem_clock_gate``, ``dsmem_ram_64x64`` and
+``dsmem_ram_32x46``). The trial syntheses of single units add up to about 114,000 cells and
+33,600 flops, twice these estimates (Core path units and Fabric units, sections Sizes, and
+Target unit, section Flops and cells). The first synthesis of the block is therefore expected
+to change the outline and the scan chain count derived below.
+
+The kit's simulation models of the two register files do not match their LEF, so the project
+models each macro itself (``model/macros``), with the LEF's pins, a masked write that replaces
+the selected bits, and the old data returned by a read of an entry written in the same cycle.
+The macros have a typical timing view only, so every figure that rests on their timing is an
+estimate.
+
+2.2 Pipeline
+------------
+
+The stages are given in the microarchitecture document, section Pipeline, and refined in the
+unit documents. The latency bounds without contention, which the design may beat and never
+exceed, are listed below with the stages that make them up.
+
+==================================  =======  =============================================
+Path                                Bound    Stages
+==================================  =======  =============================================
+Request transfer to ``rd_valid``    5        Port buffer, allocation and flit, crossbar
+or ``wr_valid`` at the target                output, target queue head, read or write
+                                             register
+``rvalid`` to response transfer     7        Read data in its response slot, crossbar
+                                             output, table lookup, ROB write or bypass,
+                                             response register
+Atomic to atomic on one word        1        Forwarding from the write data register
+==================================  =======  =============================================
+
+The crossbar grant returns to the input in the cycle of the request, from arbiters that sit
+together at the die centre, and the select travels to the output multiplexer in the output's
+slice. This grant path is the longest single-cycle path of the block and is budgeted at 800 ps
+at the slow corner with derates and uncertainty. Its registers form their own timing group
+(grant) in placed and routed timing.
+
+2.3 Flow control and sizing
+---------------------------
+
+The request crossbar sends a flit only with a credit of the target queue, so a granted flit is
+never refused. The target queue holds four flits and returns a credit for each one that leaves.
+A credit comes back three cycles after its grant, which four credits cover at one flit a cycle.
+
+A target takes a response slot for every request when the request leaves the target queue and
+frees it when the response crossbar takes the response. Read data, which cannot be stalled,
+therefore always has a place, and the response crossbar never stalls because the request table
+entry and the ROB slot of every response are waiting for it. At the two-cycle read latency a
+read takes its slot at edge 4 of the request path, and the slot can be taken again at edge 9,
+so one read a cycle at one target needs five slots. The target unit holds five slots at one to
+three atomic lanes and six at four (Target unit, section Response queue and operand buffer).
+
+2.4 Throughput
+--------------
+
+Without contention each request port takes one request a cycle and each response port gives one
+response a cycle. A target processes ``ATOMIC_LANES`` words a cycle of full-mask atomics other
+than CAS. A single-word atomic is limited to one word a cycle. A CAS acts on at most two words
+of a flit, so it reaches two words a cycle at two or more lanes and one word a cycle at one.
+
+3. Clocks, modes and resets
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. No port runs on a divided clock.
+
+=========  ==========  ==========================================================
+Clock      Frequency   Domain
+=========  ==========  ==========================================================
+``clk``    1.0 GHz     Request, response, shared-memory and barrier ports, every
+                       unit except the APB registers
+``pclk``   100 MHz     APB port and registers, asynchronous to ``clk``
+=========  ==========  ==========================================================
+
+The membership crosses from ``pclk`` to ``clk`` and the error records from ``clk`` to ``pclk``,
+each through ``dsmem_cdc_handshake``, a four-phase request and acknowledge pair of synchronized
+levels with the data held while the request is high. The membership transfer repeats
+continuously, so the ``clk`` copy is refreshed after a reset of either domain.
+
+3.2 Modes
+---------
+
+The block has the two modes below. Both are timed at the slow and fast corners.
+
+=========  ====================  =========================================================
+Mode       Clocks                Held inputs
+=========  ====================  =========================================================
+``func``   ``clk`` 1.0 GHz,      ``scan_en`` 0, ``test_mode`` 0
+           ``pclk`` 100 MHz
+``shift``  ``clk`` and ``pclk``  ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` and
+           at 100 MHz with one   ``preset_n`` released
+           waveform
+=========  ====================  =========================================================
+
+3.3 Reset of the core domain alone
+----------------------------------
+
+``rst_n`` asserts asynchronously and is released through the ``clk`` reset synchronizer after
+two edges. Every other ``clk`` flop has a synchronous reset from the synchronizer output,
+except the held data word of a crossing, which must stay stable under a capture. While ``rst_n``
+is low, and until a valid membership copy has arrived from the APB domain, the block behaves as
+below.
+
+- ``cN_req_ready``, ``cN_rsp_valid``, ``cN_smem_rd_valid``, ``cN_smem_wr_valid`` and
+  ``bar_phase`` are low from the first edge after ``rst_n`` falls, because each is gated by the
+  synchronizer output as the last gate before its port.
+- ``cN_smem_rvalid`` and ``bar_arrive_valid`` are ignored.
+- Requests in flight, responses not yet delivered, the request tables, the ROBs, the barrier
+  masks and phases and the errors not yet handed to the APB domain are lost. The memory's read
+  pipeline is reset with the block, so no read data returns for a read accepted before the
+  reset.
+
+The APB domain runs on. Its membership register keeps its value, and the continuous transfer
+restores the core-domain copy within 80 ``clk`` cycles after ``rst_n`` rises when VALID is set.
+A request presented in the first cycle after ``rst_n`` rises waits for ``cN_req_ready`` and is
+then handled normally.
+
+3.4 Reset of the APB domain alone
+---------------------------------
+
+``preset_n`` asserts asynchronously and is released through the ``pclk`` reset synchronizer
+after two ``pclk`` edges. While it is low and for those two edges, ``apb_pready`` is low, so no
+APB transfer completes. MEMBERSHIP, ERROR_STATUS and ERROR_LOG return to zero, which clears the
+membership's VALID bit. The core domain keeps its last valid membership and keeps running,
+because it takes only copies whose VALID bit is set, and the errors it sees meanwhile are kept
+and reported once the APB domain is out of reset. An APB access started in the first ``pclk``
+cycle after ``preset_n`` rises waits for ``apb_pready`` and is then performed normally.
+
+Every clock gate's enable includes its domain's reset, and valid bits, pointers and counters
+are never on a gated clock, so a reset reaches every flop of its domain. The full statement of
+both cases is in the interface specification, section 9.
+
+4. Memory contract and ordering
+===============================
+
+4.1 Shared-memory contract
+--------------------------
+
+The fabric relies on the shared memory behaving as follows (interface specification,
+section 5.2).
+
+- Read data returns in the order of accepted reads, at least two cycles after the accepting
+  edge, and the fabric always takes it.
+- A read returns the word as it stood when the read was accepted. A write accepted on an
+  earlier edge is seen, and one accepted on the same or a later edge is not.
+- The fabric keeps at most eight reads outstanding at each shared-memory port.
+- The memory's read pipeline is reset by ``rst_n``.
+
+4.2 Ordering rules
+------------------
+
+The target unit performs accesses to one word in the order in which they reached the target.
+Requests from one core to one target arrive in the order in which they were accepted, so one
+core's accesses to one word are performed in its own order. Accesses to different words are not
+ordered, except through a release fence. The rules below implement this.
+
+- Every request holds a hazard entry for its word from the cycle it leaves the target queue
+  until its last shared-memory access is accepted, that is the read for a read, the write for
+  a write and the write-back for an atomic, forwarded or not. A later request to a word with an
+  entry waits until the entry is retired.
+- The only exception is an atomic that enters the ALU directly after an atomic on the same
+  word. It takes that atomic's result from the write data register instead of waiting.
+- An atomic reads and writes its word with no other access to the word in between.
+- A write or an atomic is answered only after the shared memory has accepted its write.
+- A release fence holds the request port until the core's count of outstanding writes and
+  atomics is zero, then completes into the ROB. The count falls when a response reaches the
+  request table, so the fence waits for the memory to accept every earlier write and atomic.
+
+Every case in which requests can meet on one word or resource is listed with its outcome in the
+interface specification, section 6.2. The protocol models of section 12 check these rules.
+
+5. Test and clock gating
+========================
+
+5.1 Scan
+--------
+
+The block has full scan. Every flop except the four of the two reset synchronizers becomes a
+scan flop of the kit (``SDFHx1`` and its sizes), and ``test_mode`` holds the reset
+synchronizers released during test. The chains follow the rules below.
+
+- Each chain holds flops of one clock only. The ``pclk`` flops, about 150, have a chain of their
+  own.
+- A chain holds at most 1,000 flops.
+- No chain ends on the first stage of a synchronizer, whose output would then reach a scan
+  port straight from a flop that may be metastable.
+- Chains are stitched by location after global placement, so that each runs along bands of the
+  die and returns to its ports on the west edge.
+
+The chain count follows from the flop count. At the estimate of 23,000 flops the ``clk``
+domain holds about 22,850 scan flops, which need 23 chains of at most 1,000 (993 on average),
+and the ``pclk`` chain makes 24. This leaves under 1% of room, so the count is set again from
+the first synthesis, and the scan ports of the interface follow it.
+
+``scan_en`` drives the scan enable of every flop and the test enable of every clock gate. It is
+a high-fanout net and gets its own buffer tree. The scan outputs are driven low until the
+chains are stitched.
+
+5.2 Clock gating
+----------------
+
+Clock gates are inferred from the load enables of flit, operand, data and ROB-state registers
+and instantiated through ``dsmem_clock_gate``, which holds the kit's integrated clock gate.
+Every enable includes the domain's synchronous reset, and valid bits, pointers and counters are
+not gated.
+
+6. Floorplan
+============
+
+6.1 Area and outline
+--------------------
+
+The outline is a rectangle of aspect 3:2, wider than tall, at a starting utilization of 46%,
+counted as the cells after scan replacement plus the macros over the core area. Both are fixed
+at RTL freeze. The area below is derived from the estimates of section 2.1, which remain
+estimates until the first synthesis.
+
+=================================  ================================================  =========
+Item                               Basis                                             Area
+                                                                                     (um2)
+=================================  ================================================  =========
+Scan flops                         23,000 x 0.3645 um2 (``SDFHx1``, 1.35 x 0.27 um)  8,384
+Other cells                        33,000 x 0.0914 um2, a mix of two- and            3,016
+                                   three-input gates and multiplexers
+Cells after scan replacement                                                         11,400
+64x64 register files               16 x 8.36 x 28.0 um                               3,745
+32x46 register files               8 x 6.08 x 16.8 um                                817
+Core at 46%                        (11,400 + 4,562) / 0.46                           34,700
+=================================  ================================================  =========
+
+The die is the 3:2 rectangle whose core, 1.08 um (four rows) inside it on every side, has that
+area. This gives a die of about 230.9 by 153.9 um and a core of about 228.7 by 151.7 um, which
+is 562 rows of 0.27 um. Padding is not counted in the utilization. It adds one site on each
+side of every flop and of many multi-input cells, about 1,050 um2, so the placed density of the
+standard-cell area is about 41%.
+
+6.2 Slices and bands
+--------------------
+
+The core is divided into eight slices, four along the north edge for cores 0 to 3 and four along
+the south edge for cores 4 to 7, each about 57.2 um wide, in core order from west to east. Each
+slice holds its core's port pins and port registers, request stage, request table, ROB, target
+unit and the crossbar output multiplexers that feed it. The crossbar arbiters sit at the die
+centre. The barrier unit and the APB registers sit at the middle of the west edge, next to their
+pins. The bands of a north slice, from the edge inwards, are listed below. The south slices are
+their mirror image.
+
+=================  ========  ==================================================================
+Band               Height    Contents
+=================  ========  ==================================================================
+Port band          10 um     Port registers, with the pins above
+Macro band         30 um     The two 64x64 register files of the ROB with their pins facing
+                             each other across a channel that holds the ROB control, and the
+                             32x46 register file next to the request stage
+Slice logic        36 um     Request stage, target unit, atomic ALU, crossbar output
+                             multiplexers
+=================  ========  ==================================================================
+
+The macros stand in the middle of their slice and clear of the slice edges, with a halo of
+1.08 um. No other long wire runs along the midlines, and no macro touches them. A row left
+shorter than 14 um beside a macro still ends in a tap cell, so that every row piece has its
+taps.
+
+6.3 Pins
+--------
+
+Each core has 620 signal pins (request 175, response 140, shared memory 305), grouped in its
+slice in the order request, shared memory, response from west to east. The north and south
+edges therefore hold 2,480 pins each, one per 92 nm of edge on average. The pin sites of one
+slice are counted below, at two tracks per pin.
+
+=========  ===========  ======================================  =========
+Layer      Pitch        Tracks in 57.2 um                       Pin sites
+=========  ===========  ======================================  =========
+M5         48 nm        1,191                                   595
+M7         64 nm        893, of which 714 are not reserved      357
+Total                                                           952
+=========  ===========  ======================================  =========
+
+The 620 pins take 65% of the 952 sites. The west edge holds 195 pins (APB 85, barrier 56,
+scan 50, clocks and resets 4) on M4 and M6, where 151.7 um offer about 3,160 and 1,900 free
+tracks. The ``clk`` pin is the lowest pin of the west edge, at the south-west corner.
+
+6.4 Crossbar cuts
+-----------------
+
+The crossbars are the main routing load, and they are sized by their cuts rather than by cell
+area. Each input's flit runs as a bus across the die to the output multiplexers of all eight
+slices, and any permutation of cores must run at full rate, so every bus crosses both midlines.
+Each midline is therefore crossed by 8 x 170 + 8 x 138 = 2,464 wires, counting the response
+destination that travels beside its flit to the arbiters. The tracks at each cut are listed
+below.
+
+====================  ======================  ========  ======================  ========
+Cut                   Layers                  Length    Tracks off the          Crossbar
+                                                        reserved ones           share
+====================  ======================  ========  ======================  ========
+Vertical, mid-width   M4 (48 nm), M6 (64 nm)  151.7 um  3,160 + 1,896 = 5,056   49%
+Horizontal,           M5 (48 nm), M7 (64 nm)  228.7 um  4,764 + 2,858 = 7,622   32%
+mid-height
+====================  ======================  ========  ======================  ========
+
+At the vertical cut the crossbars take about half of M4 and M6. Under each of the twenty or so
+M9 straps the rail stacks take about one M4 and one M6 track in ten, so the east-west buses pass
+each strap on about 4,550 tracks, a share of about 54%. M2 and M3 are left to local wiring.
+A global-route trial before RTL freeze reports the overflow and congestion at both midlines,
+and the outline changes only through the utilization and the aspect.
+
+6.5 Sizes from the first synthesis
+----------------------------------
+
+The cell area, the outline and every figure of this section that follows from them will be
+entered from the first synthesis of the block at full size, and the outline is then frozen with
+the RTL.
+
+7. Clock tree
+=============
+
+7.1 Structure
+-------------
+
+The ``clk`` pin is the lowest pin of the west edge, at the south-west corner, far from the
+crossbar and the north ports. A trunk on M6 and M7 runs from it to the die centre, a few um
+inside the west core edge and clear of the south macro band, with a repeater at least every
+60 um. From the centre an H-tree of two levels, also on M6 and M7, feeds sixteen taps, one at the
+centre of each 57 by 38 um quarter slice. Below the taps the tree builder makes the leaf trees
+on lower layers. Every clock net that drives no register or macro clock pin is a trunk net and
+is routed on M6 and M7 only. The trunk and the H-tree use strong SLVT buffers (``BUFx16f`` and
+``BUFx12f``). ``pclk`` has its own small tree at the west end.
+
+7.2 Insertion delay and skew
+----------------------------
+
+The insertion delay to the far taps is estimated below at the slow corner. A ``BUFx16f`` SLVT
+stage driving 60 um of M7 and the next buffer, about 12 fF, takes about 25 ps, and the wire
+about 5 ps.
+
+=====================================  =========  =======  ==========
+Segment                                Length     Stages   Delay (ps)
+=====================================  =========  =======  ==========
+Trunk, ``clk`` pin to die centre       190 um     3        95
+First H-tree level                     95 um      2        70
+Second H-tree level, to the tap        48 um      1        35
+Leaf buffers below the tap             30 um      2        65
+Clock gate                                        1        45
+Leaf wires to the clock pins                               10
+Total                                                      320
+=====================================  =========  =======  ==========
+
+The target is at most 350 ps, which leaves about 30 ps. The far north-east slices set the
+figure. Skew is held within 80 ps, shared out as 15 ps between taps, which the H-tree balances
+by construction, 40 ps within a leaf tree and 20 ps between gated and ungated sinks. Insertion
+delay and skew are measured at the slow corner by the project's own report, and skew at the
+port registers also by sign-off.
+
+8. Power grid
+=============
+
+8.1 Structure
+-------------
+
+The standard-cell rails are M1 and M2 followpins of 18 nm. Power is carried on M8 (horizontal)
+and M9 (vertical) straps only, and the block's supply pins are its M9 straps. An M8 strap of the
+rail's net lies over each rail, and the M9 straps of each net cross them at a pitch of 24 um.
+Via stacks rise from every rail to its M8 strap in two columns under each M9 strap of its net,
+and from the M4 supply stripes of the macros in two columns per net. Every stack stands on an
+M7 track and lands on an M6 track that are not reserved, with a short jog on M3 or M5 to reach
+it.
+
+8.2 Power estimate
+------------------
+
+The power below is an estimate for the grid. It is replaced by the power from the activity of
+the testbench's workload run once the netlist exists.
+
+==============================  =========  ===================================================
+Part                            Power      Basis
+==============================  =========  ===================================================
+Clock network and flops         25 mW      23,000 clock pins and their tree at 1.0 GHz,
+                                           partly gated
+Logic                           20 mW      56,000 cells at an activity of 0.15
+Crossbar wires                  10 mW      2,464 wires of about 150 um at an activity of 0.25
+64x64 register files            48 mW      16 x 3 mW
+32x46 register files            16 mW      8 x 2 mW
+Total                           119 mW     189 mA at 0.63 V
+==============================  =========  ===================================================
+
+8.3 IR-drop budget
+------------------
+
+The static IR drop must stay within 2% per rail, 12.6 mV of the 0.63 V slow-corner supply on VDD
+and on VSS each. The limit is this block's share. The cluster's grid above the M9 pins has its
+own, because the drops of the two levels add. The budget of the two current paths is derived
+below for a VDD rail, and VSS is its mirror.
+
+The standard cells draw 87 mA over 30,100 um2, 2.9 uA/um2 on average. Near the crossbar
+multiplexers twice that is assumed, which is 3.1 uA per um of rail, since each rail feeds 0.54 um
+of rows. The M1 and M2 rails together have 28 ohm/um, and they are tapped every 24 um.
+
+=================================  ========  ===============================================
+Share                              Drop      Basis
+=================================  ========  ===============================================
+Rail between two stacks            6.3 mV    j r L^2 / 8 = 3.1 uA/um x 28 ohm/um x
+                                             (24 um)^2 / 8
+Rail stacks                        2.8 mV    75 uA per rail and strap, two stacks of about
+                                             74 ohm (single cuts, V2 to V7)
+M8 and M9 straps                   0.5 mV    Many cuts from M8 to M9, M9 straps are the pins
+Standard-cell path                 9.6 mV    3.0 mV left
+Macro stacks                       5.3 mV    3.2 mA per 32x46 macro over 12 stripes, two
+                                             stacks of about 40 ohm (V4 to V7) per stripe
+                                             (a 64x64 macro gives 5.0 mV over 19 stripes)
+M8 from a macro to the M9 straps   2.4 mV    Up to 12 um on each side, 1.5 ohm/um
+Macro path                         8.2 mV    4.4 mV left, with the M8 and M9 share
+=================================  ========  ===============================================
+
+The standard-cell path near the crossbar multiplexers is the tighter one. Its rail share grows
+with the square of the M9 pitch, so a pitch of 20 um lowers it to 4.3 mV and is the first
+remedy if the IR analysis exceeds the limit. The M9 pitch stays between 20 and 30 um, because
+each strap's rail stacks cut into M4 and M6 at the vertical midline (section 6.4). The IR
+analysis adds 3 mW per 64x64 and 2 mW per 32x46 register file to the simulated power.
+
+9. Manufacturability rules
+==========================
+
+The product's yield rules are applied by script from the installed kit. The table below gives
+how each rule is built and checked.
+
+===========================  ==============================================  ====================
+Rule                         Implementation                                  Check
+===========================  ==============================================  ====================
+Clock trunks on M6 and M7    The layer range is set on every trunk net,      Routed database
+                             from the root to the last buffer level,         report
+                             before routing
+One site of padding beside   The cell list is built from the kit's Liberty   Routed database
+flops, clock gates and       and LEF, and the padding is set before every    report (filler or
+cells with four or more      legalization                                    decap only in the
+signal pins                                                                  padding site)
+Every fifth M6 and M7 track  Routing blockages on the reserved tracks from   Routed database
+reserved for the cluster     the floorplan on, phase fixed by the track      report, and the
+                             grid, power stacks kept off them                abstract shows them
+                                                                             free
+Signals on M1 to M7, power   Top routing layer M7 in the limits, straps on   Sign-off, routed
+on M8 and M9                 M8 and M9 only                                  database report
+===========================  ==============================================  ====================
+
+The routed database report shows that no signal or power shape occupies a reserved track, that
+every clock trunk lies on M6 or M7 and that every required padding is in place.
+
+10. Timing targets and sign-off
+===============================
+
+10.1 Targets
+------------
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, as derates of 0.95
+and 1.05 on cell and net delays, and hold also at the fast corner (FF). The register files have
+a typical view only, so their delays take derates of 0.90 and 1.10. The targets are listed
+below.
+
+=====================================  ===================================================
+Target                                 Value
+=====================================  ===================================================
+Clock uncertainty                      30 ps for setup, 10 ps for hold
+Request, response and barrier ports    450 ps input and output delay
+Shared-memory ports                    500 ps input and output delay
+APB ports                              40% of the ``pclk`` period, 4.0 ns
+Clock insertion delay                  At most 350 ps at the slow corner
+Skew                                   Within 80 ps
+SLVT cells                             At most 32% of cells
+Static IR drop                         Within 2% per rail
+Cells                                  At most 100,000
+=====================================  ===================================================
+
+Every port budget is counted from the mean clock arrival at the block's registers, with a
+``BUFx4`` driver on each input and 5 fF on each output. In ``shift`` every port but APB gets 40%
+of the 10 ns period.
+
+10.2 Timing exceptions
+----------------------
+
+Each timing exception and its reason are listed below.
+
+=====================================  ===================================================
+Exception                              Reason
+=====================================  ===================================================
+``rst_n`` and ``preset_n`` bounded to  They assert asynchronously and are released through
+one period of their clock, with no     their synchronizers, so their release is timed
+hold check                             inside the block and their assertion has no clock
+Paths between ``clk`` and ``pclk``     Each crossing holds its data while a synchronized
+bounded to 1.0 ns, with no hold        request passes two flops, so the data needs only to
+check                                  settle within one ``clk`` period. The clocks are
+                                       asynchronous, so a hold check means nothing
+``scan_en`` and ``test_mode`` at 0 in  Case analysis of the mode, not an exception
+``func``, at 1 in ``shift``
+=====================================  ===================================================
+
+10.3 Sign-off
+-------------
+
+The installed sign-off command judges the block against the targets of section 10.1, which are
+kept in the locked limits. It checks the testbench on RTL and netlists with coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at both corners with
+extracted parasitics, port budgets and skew at the port registers, slew, capacitance and
+fanout, placement, routing, antennas, the power grid and static IR drop, and DRC and LVS.
+
+The block is flat, a single hardened level, so its timing with extracted parasitics is already
+flat timing across the whole design, and flat timing is the sign-off timing itself. The
+project's own scripts cover the rest: insertion delay, skew, the SLVT share, utilization, the
+scan chains with a shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, and the routed database report of section 9.
+
+11. Testbench
+=============
+
+11.1 Runs
+---------
+
+The self-checking testbench runs against the reference model. Its runs are named by their
+plusargs, as listed below.
+
+====================  ====================================================================
+Run                   Content
+====================  ====================================================================
+``+test=workload``    Sustained traffic on all ports, throughput and latency figures,
+                      atomic rate, and the activity for power
+``+test=ordering``    Requests meeting on one word with the channels stalled apart
+``+test=atomics``     Every atomic, running sums under forwarding and stalls, rate checks
+``+test=errors``      Every error status, the sticky bits and the error log
+``+test=barrier``     Arrivals, phases, membership changes and barrier errors
+``+test=apb``         Register map, strobes, unmapped addresses and membership changes
+``+test=reset_core``  ``rst_n`` alone in mid-traffic, and a request in the first cycle
+                      after it
+``+test=reset_apb``   ``preset_n`` alone in mid-traffic, and an access in the first
+                      ``pclk`` cycle after it
+====================  ====================================================================
+
+11.2 Figures
+------------
+
+The testbench prints the figures below as ``FIGURE name value`` lines, which sign-off reads as
+``bench_name``. The goals are held in the limits.
+
+=============================  ========================================================  =========
+Figure                         Meaning                                                   Goal
+=============================  ========================================================  =========
+``request_bytes_per_cycle``    Request bytes accepted on all eight ports per cycle,      At least
+                               steady state, no contention                               128
+``response_bytes_per_cycle``   Response bytes delivered on all eight ports per cycle,    At least
+                               same run                                                  128
+``atomic_lanes``,              Words processed per target per cycle, full-mask atomics   Ratio at
+``atomic_words_per_cycle``     other than CAS on distinct words                          least 1.0
+``request_latency_cycles``     Largest request latency without contention                At most 5
+``read_return_cycles``         Largest read-data return without contention               At most 7
+``same_word_atomic_cycles``    Cycles between back-to-back atomics on one word           At most 1
+=============================  ========================================================  =========
+
+12. Protocol models
+===================
+
+The ordering rules of section 4.2 are model-checked in Murphi by two models. ``make model``
+runs both with the ``rumur`` checker, whose C output is compiled with ``-O2 -mcx16``. They run
+outside CI.
+
+12.1 Message model
+------------------
+
+``model/rumur/messages.m`` holds two requesters and two targets and the messages between them,
+and ``make -C model/rumur messages`` runs it. Each target holds one 128-bit word, of which the
+model tracks one 32-bit word, or two in the two-word run. Each requester sends a fixed number of
+requests, each chosen at its turn among a read, a write and an add to either target with any
+non-empty mask, and a release fence. This is the smallest size at which requests of two cores
+collide on one word and a fence waits on writes to two targets.
+
+The model holds the request port with its fence hold, the request table with its count of
+writes and atomics, the ROB, the crossbar input flit, the request crossbar with the credits of
+the target queue, the target queue, the word's hazard entry, the read and write registers, the
+ALU result, the response slots, the memory with its separate read and write acceptance and its
+in-order read pipeline, the response crossbar and the table lookup. Every wait is unbounded and
+may end in any order: arbitration, ``rd_ready``, ``wr_ready``, the read latency and
+``rsp_ready``. Idle fields are undefined. The checks are listed below.
+
+- A message that its receiver's state does not expect is an error: a flit for a full target
+  queue, a credit beyond the queue's size, a response for a free table entry or for an entry or
+  ROB slot that another request owns, an answer without a response slot, and atomic read data
+  while the ALU is busy.
+- Ownership and atomicity. The request's place in its requester's order travels beside each of
+  its messages as its identity. The design has no such field, and the checks use it to prove
+  that the transaction ID and the ROB slot name the right request. No access to a word is
+  accepted between an atomic's read and its write-back.
+- Data. A serial reference of each word applies every request when it reaches the target and
+  records the answer the requester must see. Every response must equal it, so every read
+  returns the value of one serial order of its word.
+- Order. Flits of one requester reach a target in request order, responses are delivered in
+  request order, a fence completes only when every earlier write and atomic of its requester
+  has been accepted by the memory, and a write or atomic is answered only after that.
+- Deadlock. Every state either lets some rule fire or has every request answered. Every rule
+  moves a request forward, so the state graph has no cycles, and this also proves that every
+  request is answered on every path.
+
+12.2 Decisions
+--------------
+
+The decisions below were made while writing the model. Each is a constant of the model, and
+each fault run of the Makefile sets one to false and must stop on the error given in
+section 12.4.
+
+- A read holds its word's hazard entry until the memory accepts it, and waits for any entry
+  held by another request (``READS_HOLD_HAZARD``, ``READS_WAIT_FOR_HAZARD``).
+- A write is answered only after the memory accepts it (``ANSWER_AFTER_ACCEPT``).
+- A target takes a response slot when a request leaves the target queue, so that read data and
+  write answers always have a place (``RESERVE_RESPONSE``).
+- The request crossbar sends a flit only with a credit of the target queue
+  (``CROSSBAR_CREDITS``).
+- The fence counts atomics as well as writes (``FENCE_WAITS_ATOMICS``).
+- A fence takes no table entry and no flit. It completes into the ROB once the count is zero,
+  and the request port takes nothing while it waits.
+- The count of writes and atomics falls when a response reaches the request table, not when the
+  flit leaves, so the fence covers the memory's acceptance.
+- A write of requester r writes r + 1 into every word of its mask, and an add adds 1 modulo 4,
+  so that values from the two requesters differ.
+
+12.3 Results
+------------
+
+Both configurations below use tables, ROBs, target queues, response slots and outstanding reads
+of two entries, values modulo 4 and symmetry between the two targets. They were run with four
+threads, and neither finds an error.
+
+====================  =======  ==================  ===========  ===========  =======
+Run                   Words    Requests            States       Rules fired  Time
+                      per      (requester 0, 1)
+                      flit
+====================  =======  ==================  ===========  ===========  =======
+One word              1        3, 2                9,133,816    31,480,200   62 s
+Two words             2        2, 1                392,075      1,053,309    3 s
+====================  =======  ==================  ===========  ===========  =======
+
+Beside the other builds the one-word run takes up to 70 s. The whole ``messages``
+target, with its eight verifier builds run four at a time and the fault runs, takes about two
+and a half minutes.
+
+12.4 Counterexamples
+--------------------
+
+Each fault run below found a counterexample, which is kept as a test case in ``tests/cases``
+with its requests and expected outcome. The design's own runs found none.
+
+=========================  ====================================  ==================================
+Choice set false           Error                                 Test case
+=========================  ====================================  ==================================
+``READS_WAIT_FOR_HAZARD``  Read inside an atomic                 ``messages_read_inside_atomic``
+``READS_HOLD_HAZARD``      Response data of no serial order      ``messages_read_overtaken``
+                           (R1 with two cores)
+``ANSWER_AFTER_ACCEPT``    Write answered before the memory      ``messages_write_answer``
+                           accepted it
+``RESERVE_RESPONSE``       Response with the response queue      ``messages_response_slot``
+                           full
+``CROSSBAR_CREDITS``       Flit with the target queue full       ``messages_queue_credit``
+``FENCE_WAITS_ATOMICS``    Fence completes with an atomic not    ``messages_fence_atomic``
+                           performed
+=========================  ====================================  ==================================
+
+12.5 What the message model leaves out
+--------------------------------------
+
+The model was cut down to finish within five minutes. It leaves out the items below.
+
+- Six of the eight cores. Requester 0 sends three requests and requester 1 two in the one-word
+  run, and two and one in the two-word run. Tables, ROBs, target queues and response slots hold
+  two entries instead of 32, 64, four and five.
+- More than one word per target, so the hazard table has a single entry. Accesses to different
+  words of one target are covered by the target-pipeline model.
+- Atomics other than add, CAS, the ALU passes and forwarding, which the target-pipeline model
+  covers.
+- Timing. Every wait is unbounded, so the model covers every order of events but none of the
+  cycle counts, the two-cycle read latency or the one-flit-a-cycle limits.
+- Error responses, which complete into the ROB at allocation like a fence that does not wait,
+  and the membership, barriers, APB, resets and ``port_open``.
+- The port buffer, which is merged with allocation. Responses leave a target as they become
+  ready, while the target unit sends them in issue order. The requester side matches responses
+  by transaction ID and does not depend on that order.
+
+12.6 Target-pipeline model
+--------------------------
+
+``model/rumur/target_pipeline.m`` models the target unit cycle by cycle, with its target queue,
+hazard table, forwarding, both channel stalls and the variable read latency, and only the stalls
+and bypasses of the RTL. Its scope, results, decisions and counterexamples are given in the
+target unit document, section Model of the pipeline.
+
+13. References
+==============
+
+The outside documents cited in this specification are listed below. None is kept in the
+project.
+
+- "2GRVI Phalanx: A 1332-core RISC-V RV64I Processor Cluster Array with an HBM2 High Bandwidth
+  Memory System, and an OpenCL-like Programming Model, In a Xilinx VU37P FPGA [WIP Report]",
+  section IV.
+- "GRVI Phalanx Update: Plowing the Cloud with Thousands of RISC-V Chickens", 7th RISC-V
+  Workshop, slide "GRVI Cluster: 8 PEs, Shared RAM, More".
