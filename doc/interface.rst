@@ -35,8 +35,8 @@ Port           Direction  Description
 ``scan_en``    in         Scan shift enable. Held at 0 in functional operation.
 ``test_mode``  in         Holds the reset synchronizers released during test. Held at 0
                           in functional operation.
-``scan_in``    in [23:0]  Scan chain inputs.
-``scan_out``   out [23:0] Scan chain outputs. Driven low until the chains are stitched.
+``scan_in``    in [43:0]  Scan chain inputs.
+``scan_out``   out [43:0] Scan chain outputs. Driven low until the chains are stitched.
 =============  =========  ============================================================
 
 3. Request port

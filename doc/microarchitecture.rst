@@ -18,7 +18,7 @@ Instance                        Module                   Job
 ``u_core[N].u_target``          ``dsmem_target``         Target queue, hazards, smem port
 ``u_core[N].u_target.u_alu``    ``dsmem_atomic_alu``     Atomic lanes
 ``u_request_xbar``              ``dsmem_xbar``           8x8, 170-bit flits, credits
-``u_response_xbar``             ``dsmem_xbar``           8x8, 138-bit flits
+``u_response_xbar``             ``dsmem_xbar``           8x8, 135-bit flits
 ``u_barrier``                   ``dsmem_barrier``        16 barriers
 ``u_apb``                       ``dsmem_apb_regs``       APB registers (``pclk``)
 ``u_error_log``                 ``dsmem_error_log``      Error collection (``clk``)
@@ -41,8 +41,12 @@ Instance                        Module                   Job
 - Every clock gate's enable includes the domain's reset, so that a reset reaches every flop.
   Valid bits, pointers and counters are never on a gated clock.
 - Clock gates are ``dsmem_clock_gate`` (``clk``, ``enable``, ``test_enable``,
-  ``gated_clk``), with ``test_enable`` from ``scan_en``. SRAMs are ``dsmem_ram_64x64`` and
-  ``dsmem_ram_32x46``. Synchronizers are ``dsmem_sync`` and ``dsmem_reset_sync``.
+  ``gated_clk``), with ``test_enable`` from ``scan_en``. Every unit that holds a clock gate has
+  a ``test_enable`` input for it. SRAMs are ``dsmem_ram_64x64`` and ``dsmem_ram_32x46``
+  (``clk``, ``read_enable``, ``read_address``, ``read_data``, ``write_enable``,
+  ``write_address``, ``write_data``, ``write_mask``). Synchronizers are ``dsmem_sync``
+  (``clk``, ``reset_n``, ``data_in``, ``data_out``) and ``dsmem_reset_sync`` (``clk``,
+  ``async_reset_n``, ``test_mode``, ``reset_n``).
 - Every output port comes from a register, at most through the ``port_open`` gate. Every input
   port goes to a register, at most through a few gates of decode.
 
@@ -197,7 +201,8 @@ Port                      Dir   Type                   Meaning
 4.5 dsmem_xbar
 --------------
 
-Parameters ``WIDTH`` (flit bits) and ``CREDITS`` (credits per output, 0 for none). Each output
+Parameters ``WIDTH`` (flit bits: 170 for requests, 135 for responses, whose destination
+travels on ``in_dest``) and ``CREDITS`` (credits per output, 0 for none). Each output
 has a ``dsmem_rr_arbiter``. An input requests the output named by ``in_dest`` when that output
 has a credit, the grant returns in the same cycle, and the output register takes the granted
 flit. With ``CREDITS`` above 0, a grant spends one credit and an ``out_credit`` pulse returns

@@ -20,7 +20,7 @@ package dsmem_pkg;
   localparam int SLOT_COUNT  = 64;
   localparam int BARRIERS    = 16;
   localparam int BARRIER_BITS = 4;
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 44;
 
   // Opcodes
   localparam logic [3:0] OP_READ  = 4'h0;

@@ -1,0 +1,305 @@
+==========================================
+Target unit
+==========================================
+
+Each core slice holds one target unit (``dsmem_target``) with its atomic ALU
+(``dsmem_atomic_alu``). The unit takes the request flits addressed to its core from the request
+crossbar, performs them on the core's shared-memory port, and sends one response flit per
+request into the response crossbar. Accesses to one word are performed in the order in which
+they reached the unit. The ports are those of the Microarchitecture, section 4.4, with a
+``test_enable`` input for the clock gates.
+
+1. Pipeline
+===========
+
+1.1 Request path
+----------------
+
+The request path is shown below. Edge numbers are those of the Microarchitecture, section 3.1.
+
+=====  ===========================  ==========================================================
+Edge   Register                     Contents
+=====  ===========================  ==========================================================
+2      Crossbar output (xbar)       ``in_valid`` and ``in_flit``
+3      Target queue head            The oldest flit, where the issue decision is made
+4      Read or write register       A read or an atomic loads the read register
+                                    (``rd_valid``), a plain write the write register
+                                    (``wr_valid``). An atomic also takes an operand entry.
+=====  ===========================  ==========================================================
+
+The target queue is the head register and three entries behind it. A flit goes straight to the
+head when the head is empty or leaves in the same cycle, so a flit that meets no hazard issues
+on the edge after it arrives. Every request takes a response slot when it issues.
+
+1.2 Read return
+---------------
+
+The response slot taken at issue is also the landing register of the read data. On the edge that
+samples ``rvalid`` the data is written into the slot of the oldest read in flight, whose index
+comes from a small list filled at issue. A plain read is then ready, and when its slot is the
+head of the response queue, ``out_valid`` is high from that edge. This is one stage fewer than
+the Microarchitecture, section 3.2, allows. Because every read owns a slot, returning data never
+waits and no read FIFO is needed.
+
+1.3 Atomics
+-----------
+
+An atomic issues one read of its word. Once the data has landed, the ALU takes the atomic in
+passes of ``ATOMIC_LANES`` lanes. Lane k belongs to group k / ``ATOMIC_LANES``, and each pass
+takes the lowest group that still has lanes to act on. A CAS acts on lanes 0 and 2 and reads its
+compare value from lanes 1 and 3 of the operand.
+
+The first pass takes the old word from the slot, or from the write data register when the atomic
+is forwarded (section 3). It writes the old value of each lane acted on, zero elsewhere, back
+into the slot as the response data. Every pass writes the merged word into the write data
+register, and later passes take their old word from there. The last pass raises ``wr_valid``
+with the byte mask of the lanes acted on. The write data register is therefore also the ALU
+result register, and the ALU itself holds no flops.
+
+1.4 Responses
+-------------
+
+Responses leave in the order of issue, one a cycle, from the head slot. A read is ready when its
+data lands. A write is ready on its write handshake, with zero data, and an atomic on the
+handshake of its write-back, so that a fence behind a write or an atomic completes only after
+the memory has taken the write (Interface specification, section 6.1). ``out_valid`` is a
+register. The status is always OK.
+
+2. Hazard table
+===============
+
+The hazard table is the set of words held by the read register, the operand buffer and the write
+register. Together they cover every request from issue until its last shared-memory access is
+accepted, as listed below.
+
+===============  ===========================  ===============  ==========================
+Holder           Request                      From             Until
+===============  ===========================  ===============  ==========================
+Read register    Read or atomic               Issue            Read handshake
+Operand buffer   Atomic, forwarded or not     Issue            Last ALU pass
+Write register   Plain write                  Issue            Write handshake
+Write register   Atomic write-back            Last ALU pass    Write handshake
+===============  ===========================  ===============  ==========================
+
+An atomic moves from its operand entry to the write register on one edge, so it holds an entry
+until its write-back is accepted. The head issues when its word matches no entry, or under the
+forwarding rule, and the resources of its kind are free. The conditions are given below. All are
+decided in one cycle from registers and the two ready inputs.
+
+==========  ==============================================================================
+Request     Issues when, besides a response slot being free
+==========  ==============================================================================
+Read        The read register is empty or its read is accepted in this cycle
+Write       The write register is empty or its write is accepted in this cycle, and the
+            ALU neither has data ready nor holds the register (section 3)
+Atomic      The read register as for a read, and an operand entry is free
+==========  ==============================================================================
+
+3. Forwarding rule
+==================
+
+A register holds the word of the last atomic issued. Every atomic issue sets it, and every plain
+write issue clears it. An atomic at the head whose word equals that register issues in spite of
+its hits and is marked forwarded. It reads memory like any atomic, but drops the data. Its first
+pass takes the old word from the write data register, which then holds the result of the last
+atomic on that word. Any other hit waits until the entry is retired.
+
+Three rules keep the write data register holding that result.
+
+- A plain write loads the write data register at issue, so every plain write issue clears the
+  last-atomic register.
+- No plain write loads the write data register while the atomic at the ALU is forwarded and
+  before its first pass, or between two passes of one atomic.
+- A forwarded atomic waits for its own read data before its first pass, so the ALU takes atomics
+  in the order of their reads and the dropped data never lands after the response.
+
+The forwarded atomic is thus the next atomic to enter the ALU after the one whose result it
+takes, and no other pass comes between them. Without stalls it enters in the next cycle, and two
+single-lane atomics on one word sent in consecutive cycles give write-backs on consecutive
+edges. With stalls the two passes move apart, and the register keeps the result until then.
+
+4. Sizing
+=========
+
+4.1 Target queue and credits
+----------------------------
+
+A credit is spent by the crossbar grant in the cycle before edge 2. The flit reaches the head at
+edge 3 and issues at edge 4, ``in_credit`` is high in the next cycle, and the crossbar's counter
+takes it at edge 5, ready for the grant in the following cycle. Four credits, one per queue
+entry, therefore keep one flit a cycle. ``in_credit`` is a register set by each issue.
+
+4.2 Response queue and operand buffer
+-------------------------------------
+
+A slot is taken at issue and freed when the crossbar takes the response, so the response queue
+never overflows and ``rd_valid`` and ``wr_valid`` come straight from their registers. The slot
+counts below assume a two-cycle memory, both ready inputs high and a grant in every cycle.
+
+=====================  =========================================================  =====
+Request                Slot held                                                  Slots
+=====================  =========================================================  =====
+Read                   Issue at edge 4, accepted at 5, lands at 7, leaves at 8    5
+Write                  Issue at edge 4, accepted at 5, leaves at 6                3
+Single-pass atomic     Issue at edge 4, first pass after 7, write-back accepted   7
+                       at 9, leaves at 10
+=====================  =========================================================  =====
+
+A freed slot is taken again on the next edge, so the unit has seven slots, which keeps one
+single-lane atomic a cycle (Interface specification, section 10.1). An operand entry (opcode,
+lanes, word, forwarded flag, slot and 128 bits of operand) is held from issue to the last pass,
+five cycles for a single-pass atomic, so the unit has five. Neither size depends on
+``ATOMIC_LANES``. At most seven reads are in flight, within the eight that the memory allows.
+
+4.3 Flops and cells
+-------------------
+
+The flop count at two lanes is given below. The total, 2,689, is the count of a trial synthesis
+of the unit alone, which gave about 8,300 cells at one lane and 9,000 at two to four lanes
+(estimates). The plan's budget of 1,100 flops for the unit and 100 for the ALU is below the
+storage that the queue of four flits and the seven response slots need on their own.
+
+=========================================  =====
+Part                                       Flops
+=========================================  =====
+Target queue and pointers                  688
+Read register and slot list                42
+Operand buffer, ALU state, last atomic     809
+Write register                             163
+Response queue                             987
+Total                                      2,689
+=========================================  =====
+
+5. Throughput and latency
+=========================
+
+The figures below were measured with the unit alone, both ready inputs high, two-cycle read
+data and a grant in every cycle.
+
+==========================================  ==================================================
+Traffic                                     Figure
+==========================================  ==================================================
+Reads                                       One a cycle, responses one a cycle
+Writes                                      One a cycle
+Full-mask atomics other than CAS            1, 2, 2 and 4 words a cycle at 1, 2, 3 and 4 lanes
+Single-lane atomics on distinct words       One a cycle
+Single-lane atomics on one word             Write-backs on consecutive edges (runs of twelve)
+CAS                                         One or two passes
+Flit at the head to ``rd_valid`` or         One edge (edge 3 to edge 4)
+``wr_valid``
+``rvalid`` sampled to response at the head  Same edge
+==========================================  ==================================================
+
+At three lanes a full-mask atomic takes two passes, so the figure is two words a cycle, not
+three.
+
+6. Model of the pipeline
+========================
+
+6.1 Scope
+---------
+
+``model/rumur/target_pipeline.m`` models the pipeline cycle by cycle, and ``make -C model/rumur
+target_pipeline`` runs it. One rule firing is one clock edge. Its inputs are the flit from the
+crossbar, ``rd_ready``, ``wr_ready``, ``rvalid`` for the oldest read at least two edges after its
+acceptance, and the response grant. The model holds the target queue with credits, the read
+register, the write register with its data, the operand buffer with the ALU pass state, the
+last-atomic register, the response slots and the memory's read pipeline, with only the stalls
+and bypasses of the RTL. Idle fields are undefined.
+
+Words have two lanes, and the ALU takes one lane a pass, so a two-lane atomic takes two passes.
+Four requests arrive in any order, each a read, a write or an add on one or both lanes of one of
+two words, which covers every interleaving of two sources. The checks are listed below.
+
+- Every response equals the result of performing the requests serially in arrival order,
+  atomics included.
+- Accesses to one word are performed in arrival order. A forwarded atomic's dropped read does not
+  count.
+- The memory equals the serial result once the unit is idle.
+- No write or atomic is answered before its write is accepted.
+- From every reachable state, a state with every request answered can be reached.
+- Covers show that each case of design review findings R1 and R2 (a), (b), (c), a forwarded
+  atomic between passes and both queues full are reached.
+
+The design run explores 1,034,743 states in about 80 seconds on four threads and finds no error.
+
+6.2 Findings and decisions
+--------------------------
+
+Each design choice below is a constant of the model. A fault run sets it false and must stop on
+the error given. Each counterexample is a test case in ``tests/cases``.
+
+========================  ======================================  ====================================
+Choice set false          Error                                   Test case
+========================  ======================================  ====================================
+``READS_HOLD_ENTRY``      Access out of arrival order (R1)        ``target_r1_read_then_write``
+``FORWARD_SAME_WORD``     Memory differs from the serial result   ``target_r2a_add_behind_write``,
+                          (R2 (a) and (b))                        ``target_r2b_add_other_word``
+``FORWARDED_HOLD_ENTRY``  Access out of arrival order (R2 (c))    ``target_r2c_read_behind_forwarded``
+``WRITES_CLEAR_LAST``     Memory differs from the serial result   ``target_write_since_last_atomic``
+``WRITES_WAIT_FORWARD``   Memory differs from the serial result   ``target_write_while_forward_waits``
+``FORWARD_WAITS_READ``    Response data                           ``target_forward_waits_own_read``
+``ANSWER_AFTER_WRITE``    Answered before the write was accepted  ``target_atomic_answer_after_write``
+========================  ======================================  ====================================
+
+``WRITES_CLEAR_LAST``, ``WRITES_WAIT_FORWARD`` and ``FORWARD_WAITS_READ`` guard the use of the
+write data register as the ALU result register. Without them a plain write to another word,
+issued after the last atomic, overwrites the result, a plain write takes the register while a
+forwarded atomic waits for its read, or the late read data of a forwarded atomic overwrites its
+response. ``ANSWER_AFTER_WRITE`` was added after the top-level testbench showed a fence
+completing while the write-back of an atomic ahead of it was stalled. The first version of the
+unit answered an atomic on its first pass, and the model had no check for it.
+
+The model also showed that the forwarding rule needs no check for a pending plain access to the
+word. A pending plain write to the word means either that the last-atomic register was cleared
+or that the atomic issued after the write retired, and a pending plain read does not change the
+word. The rule is therefore one compare with the last-atomic register.
+
+The following were decided while writing the model.
+
+- Response slots are taken at issue rather than at the handshake, so that no port valid needs a
+  second gate and a write held in the write register always has its slot.
+- A forwarded atomic still reads its word. The ALU then keeps the order of the reads, and every
+  atomic reaches the port within the five-cycle request latency.
+- Forwarding applies to the next atomic that enters the ALU after the one on the same word,
+  which is the next cycle when nothing stalls.
+
+6.3 What the model leaves out
+-----------------------------
+
+The model does not cover the items below.
+
+- Reset and ``port_open``, which are held inactive.
+- Operations other than add, values wider than three bits, and lane groups of more than one
+  lane. These are checked by simulation of the unit at one to four lanes.
+- The full sizes. The target queue is cut to three entries, the response slots to three and the
+  operand entries to two, so that four requests fill them. A run with five requests did not
+  finish within fifteen minutes.
+- The data selects, which use ``alu_ready``, the landing slot and a one-hot copy of the slot of
+  the atomic at the ALU instead of the late handshakes. They rest on facts that simulation and an
+  assertion check. A slot waiting for read data is neither a write slot nor the slot of the
+  atomic at the ALU, a ready ALU rules out a plain write issue, and the one-hot copy follows the
+  head of the operand buffer.
+- The order in which the crossbar delivers flits, which is free.
+
+7. Reset and clock gating
+=========================
+
+``reset_n`` clears every valid bit, pointer and counter, so all requests in flight are dropped,
+and the crossbar starts again with four credits. The target queue entries, the operand entries,
+the response data and the write data are on clock gates whose enable includes ``!reset_n``. All
+other flops have a synchronous reset, including the write address and mask, so no valid, address
+or mask at the port is unknown after reset. ``port_open`` gates ``smem_rd_valid`` and ``smem_wr_valid`` as the last
+gate and qualifies ``smem_rvalid``.
+
+8. Timing
+=========
+
+The trial synthesis at the slow corner meets the 1.0 GHz clock by the layout estimate at one to
+four lanes, with 5% to 7% of the cells in SLVT, and still meets an 800 ps clock at two lanes.
+The longest internal path is the ALU loop, from the operand buffer head through the operand
+select, one ALU lane and the merge into the write data register. The operand head pointer is
+one-hot, and the slot that holds the old word is selected by a one-hot register, so the loop
+starts with no pointer decode. The ready and valid inputs arrive 500 ps into the cycle, so
+they drive only enables, and the data selects of the write register and the response slots use
+conditions taken from registers.
