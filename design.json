@@ -22,24 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.0,  "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "preset_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dsmem_tb",
-    "files": ["model/dsmem_ref.sv", "tb/dsmem_tb.sv"],
+    "files": [
+      "model/dsmem_ref.sv",
+      "tb/dsmem_tb_pkg.sv",
+      "tb/dsmem_tb.sv"
+    ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=atomics",
+      "+test=errors",
+      "+test=apb",
+      "+test=barrier",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reuse",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=cases"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsmem_ref.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dsmem_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/dsmem_func.sdc",
+      "constraints/dsmem_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
