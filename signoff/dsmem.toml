@@ -18,3 +18,54 @@ model = ["model/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["model/macros/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsmem_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsmem_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Ports that the locked budgets leave out
+# ----------------------------------------------------------------------
+
+# Scan chain ends are timed like the request ports in functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Clocks, resets and test inputs: driver and load only
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift: the tester's budget of 40% of the shift period on every port
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and the chains stitched in layout; the RTL ties scan_out low"

@@ -1,0 +1,275 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build, layout and checks of the dsmem block
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+DESIGN    := dsmem
+BUILD     := build/$(DESIGN)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Parameter overrides of the top, such as ATOMIC_LANES=1 for a trial in build
+PARAMETERS ?=
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Synthesis mixes the three flavours, and units.rpt gives their shares
+VT_FLAVOURS := LVT RVT SLVT
+MACROS      := fakeregfile_64x64 fakeregfile_32x46
+
+corner_libs = $(foreach vt,$(VT_FLAVOURS),                                   \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz      \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz  \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz      \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib        \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+SLOW_LIBS    := $(strip $(call corner_libs,SS))
+TYPICAL_LIBS := $(strip $(call corner_libs,TT))
+FAST_LIBS    := $(strip $(call corner_libs,FF))
+MACRO_LIBS   := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef  \
+              $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef  \
+              $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
+WIRE_RC    := $(PLATFORM_DIR)/setRC.tcl
+
+# DFFHQx4 has no scan twin, so it is kept out; the rest is the platform's list
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------
+# Constraints and tools
+# ----------------------------------------------------------------------
+
+FUNC_SDC  := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
+
+include tools/tools.mk
+
+STAGE          := python3 scripts/stage.py
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_INPUTS   = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)                 \
+                 $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: synth
+synth:
+	@$(STAGE) $(SYNTH_DIR)/stamp --log $(SYNTH_DIR)/synth.log \
+	  --in $(SYNTH_INPUTS) \
+	  --out $(SYNTH_NETLIST) \
+	  -- $(SYNTH_COMMAND)
+	@$(STAGE) $(SYNTH_DIR)/units.stamp \
+	  --in $(SYNTH_NETLIST) scripts/cell_report.py \
+	  --out $(SYNTH_DIR)/units.rpt \
+	  -- python3 scripts/cell_report.py --libs $(SLOW_LIBS) --macro-libs $(MACRO_LIBS) \
+	     --netlist $(SYNTH_NETLIST) --output $(SYNTH_DIR)/units.rpt
+	@cat $(SYNTH_DIR)/units.rpt
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+# Each stage runs flow/STAGE.tcl on the database of the stage before and
+# leaves $(BUILD)/STAGE/$(DESIGN).odb, .def and .v
+FLOW_STAGES := floorplan place cts route eco final views
+FLOW_SHARED := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(shell find flow -type f 2>/dev/null | sort))
+
+FLOW_ENV = DESIGN=$(DESIGN)                \
+           BUILD=$(BUILD)                  \
+           FUNC_SDC=$(FUNC_SDC)            \
+           SHIFT_SDC=$(SHIFT_SDC)          \
+           PLATFORM_DIR=$(PLATFORM_DIR)    \
+           SLOW_LIBS='$(SLOW_LIBS)'        \
+           TYPICAL_LIBS='$(TYPICAL_LIBS)'  \
+           FAST_LIBS='$(FAST_LIBS)'        \
+           MACRO_LIBS='$(MACRO_LIBS)'      \
+           TECH_LEF=$(TECH_LEF)            \
+           CELL_LEFS='$(CELL_LEFS)'        \
+           MACRO_LEFS='$(MACRO_LEFS)'      \
+           WIRE_RC=$(WIRE_RC)              \
+           DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+stage_outputs = $(addprefix $(BUILD)/$(1)/$(DESIGN),.odb .def .v)
+
+# Every stage's database is then held to each mode's constraints: names
+# that match nothing, untimed ends, illegal macros or cells, and supply
+# pins off the grid fail the stage
+CHECK_SCRIPT := scripts/check_stage.tcl
+
+# $(1) stage, $(2) constraints, $(3) 1 once standard cells are placed
+check_name  = $(BUILD)/$(1)/check_$(basename $(notdir $(2)))
+check_stage = $(STAGE) $(call check_name,$(1),$(2)).stamp               \
+                --log $(call check_name,$(1),$(2)).log                  \
+                --in $(call stage_outputs,$(1)) $(2) $(CHECK_SCRIPT)    \
+                --out $(call check_name,$(1),$(2)).rpt                  \
+                -- env $(FLOW_ENV) STAGE=$(1) STAGE_DIR=$(BUILD)/$(1)   \
+                   CHECK_SDC=$(2) CHECK_PLACEMENT=$(3)                  \
+                   $(PNR_COMMAND) $(CHECK_SCRIPT)
+
+# $(1) stage, $(2) stage before, $(3) database it reads, $(4) placed
+define flow_stage
+.PHONY: $(1)
+$(1): $(2)
+	@$$(STAGE) $$(BUILD)/$(1)/stamp --log $$(BUILD)/$(1)/$(1).log \
+	  --in flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(3) \
+	  --out $$(call stage_outputs,$(1)) \
+	  -- env $$(FLOW_ENV) STAGE=$(1) STAGE_DIR=$$(BUILD)/$(1) STAGE_INPUT=$(3) \
+	     $$(PNR_COMMAND) flow/$(1).tcl
+	@$$(call check_stage,$(1),$$(FUNC_SDC),$(4))
+	@$$(call check_stage,$(1),$$(SHIFT_SDC),$(4))
+endef
+
+$(eval $(call flow_stage,floorplan,synth,$(SYNTH_NETLIST),0))
+$(eval $(call flow_stage,place,floorplan,$(BUILD)/floorplan/$(DESIGN).odb,1))
+$(eval $(call flow_stage,cts,place,$(BUILD)/place/$(DESIGN).odb,1))
+$(eval $(call flow_stage,route,cts,$(BUILD)/cts/$(DESIGN).odb,1))
+$(eval $(call flow_stage,eco,route,$(BUILD)/route/$(DESIGN).odb,1))
+
+# Global-route trial of the placed block: overflow and the midline cuts
+.PHONY: route_trial
+route_trial: place
+	@$(STAGE) $(BUILD)/route_trial/stamp --log $(BUILD)/route_trial/route_trial.log \
+	  --in flow/route_trial.tcl $(FLOW_SHARED) $(SDC_FILES) $(BUILD)/place/$(DESIGN).odb \
+	  --out $(BUILD)/route_trial/congestion.rpt $(BUILD)/route_trial/figures.tsv \
+	  -- env $(FLOW_ENV) STAGE=route_trial STAGE_DIR=$(BUILD)/route_trial \
+	     STAGE_INPUT=$(BUILD)/place/$(DESIGN).odb $(PNR_COMMAND) flow/route_trial.tcl
+
+# Pictures of the placed layout and of the trial's congestion
+PICTURE_DIR     := $(BUILD)/pictures
+PICTURE_COMMAND := openroad -no_init -no_splash -gui
+
+.PHONY: pictures
+pictures: route_trial
+	@$(STAGE) $(PICTURE_DIR)/stamp --log $(PICTURE_DIR)/pictures.log \
+	  --in flow/picture.tcl $(BUILD)/place/$(DESIGN).def $(BUILD)/route_trial/congestion.rpt \
+	  --out $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png \
+	  -- env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
+	     PICTURE_MARKERS=$(BUILD)/route_trial/congestion.rpt PICTURE_DIR=$(PICTURE_DIR) \
+	     $(PICTURE_COMMAND) flow/picture.tcl
+
+# The final stage also merges the GDS
+.PHONY: final
+final: eco
+	@$(STAGE) $(BUILD)/final/stamp --log $(BUILD)/final/final.log \
+	  --in flow/final.tcl $(FLOW_SHARED) $(SDC_FILES) $(BUILD)/eco/$(DESIGN).odb \
+	  --out $(call stage_outputs,final) $(BUILD)/final/$(DESIGN).gds \
+	  -- env $(FLOW_ENV) STAGE=final STAGE_DIR=$(BUILD)/final STAGE_INPUT=$(BUILD)/eco/$(DESIGN).odb \
+	     GDS_MERGE='$(GDS_MERGE)' $(PNR_COMMAND) flow/final.tcl
+	@$(call check_stage,final,$(FUNC_SDC),1)
+	@$(call check_stage,final,$(SHIFT_SDC),1)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# One session writes the abstract, parasitics, netlist and constraints,
+# then one session a corner writes that corner's Liberty model
+VIEW_DIR     = $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_INPUT    = $(BUILD)/final/$(DESIGN).odb
+view_command  = env $(FLOW_ENV) STAGE=views STAGE_DIR=$(VIEW_DIR) STAGE_INPUT=$(VIEW_INPUT) VIEW=$(1) \
+                  $(PNR_COMMAND) flow/views.tcl
+
+.PHONY: views
+views: final
+	@$(STAGE) $(VIEW_DIR)/abstract.stamp --log $(VIEW_DIR)/abstract.log \
+	  --in flow/views.tcl $(FLOW_SHARED) $(FUNC_SDC) $(VIEW_INPUT) \
+	  --out $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .sdc .v .spef _model.sdc) \
+	  -- $(call view_command,abstract)
+	@$(foreach corner,$(VIEW_CORNERS), \
+	  $(STAGE) $(VIEW_DIR)/$(corner).stamp --log $(VIEW_DIR)/$(corner).log \
+	    --in flow/views.tcl $(FLOW_SHARED) $(VIEW_INPUT) $(addprefix $(VIEW_DIR)/$(DESIGN),.spef _model.sdc) \
+	    --out $(VIEW_DIR)/$(DESIGN)_$(corner).lib \
+	    -- $(call view_command,$(corner)) &&) true
+
+# ----------------------------------------------------------------------
+# Equivalence of a stage's netlist with the RTL
+# ----------------------------------------------------------------------
+
+EQ_STAGE   ?= place
+EQ_NETLIST  = $(BUILD)/$(EQ_STAGE)/$(DESIGN).v
+EQ_DIR      = $(BUILD)/equivalence/$(EQ_STAGE)
+
+.PHONY: equivalence
+equivalence: $(EQ_STAGE)
+	@$(STAGE) $(EQ_DIR)/stamp --log $(EQ_DIR)/equivalence.log \
+	  --in $(EQ_NETLIST) $(RTL_FILES) $(EQ_SCRIPTS) \
+	  --out $(EQ_DIR)/report.json \
+	  -- $(EQ_COMMAND) $(EQ_NETLIST) $(EQ_DIR)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+
+.PHONY: bench
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/so-bench
+
+# The layout's own checks: clock tree, SLVT share and utilization from the
+# routed database with its parasitics, and the manufacturing report
+CLOCK_CHECK = env $(FLOW_ENV) CHECK_DEF=$(BUILD)/final/$(DESIGN).def CHECK_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+                CHECK_SDC=$(FUNC_SDC) $(PNR_COMMAND) scripts/check_clock.tcl
+MANUFACTURING_CHECK = python3 scripts/check_manufacturing.py --def $(BUILD)/final/$(DESIGN).def
+
+# Every check runs, and any failure fails the target at the end
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(FLOORPLAN_CHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def \
+	  --chains $(BUILD)/place/scan_chains.txt || status=1; \
+	$(CLOCK_CHECK) || status=1; \
+	$(MANUFACTURING_CHECK) || status=1; \
+	exit $$status
+
+.PHONY: model
+model:
+	$(MAKE) -C model/rumur
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+CI_DIR   := build/ci
+SUBMAKE   = $(MAKE) --no-print-directory
+CI_BENCH  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/so-bench
+CI_EARLY  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/so-early
+
+# Steps with their needs; the sign-off runs and the checks of the placed
+# block run beside each other. Sub-makes go through SUBMAKE, so that make -n
+# stays a dry run here.
+.PHONY: ci
+ci:
+	@CI_LOG_DIR=$(CI_DIR)/logs scripts/ci_steps.sh          \
+	  "bench           |           | $(CI_BENCH)"           \
+	  "synth           |           | $(SUBMAKE) synth"      \
+	  "floorplan       | synth     | $(SUBMAKE) floorplan"  \
+	  "place           | floorplan | $(SUBMAKE) place"      \
+	  "equivalence     | place     | $(SUBMAKE) equivalence" \
+	  "early           | place     | $(CI_EARLY)"           \
+	  "floorplan_check | place     | $(FLOORPLAN_CHECK)"
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD) $(CI_DIR)
