@@ -61,3 +61,14 @@ EQ_ENV = EQ_TOP=$(DESIGN)                                         \
 
 EQ_SCRIPTS = tools/eqcheck.sh tools/remove_ports.py
 EQ_COMMAND = env $(EQ_ENV) tools/eqcheck.sh
+
+# ----------------------------------------------------------------------
+# Simulation: poppy, scan shift and four-state reset runs
+# ----------------------------------------------------------------------
+
+SIM_THREADS := 4
+
+SIM_OPTIONS = --cells $(CELL_MODELS) --macros '$(MACRO_MODELS)' --threads $(SIM_THREADS)
+
+SCAN_SHIFT_COMMAND  = tools/scan_shift.sh $(SIM_OPTIONS)
+RESET_CHECK_COMMAND = tools/reset_check.sh $(SIM_OPTIONS)
