@@ -222,6 +222,9 @@ equivalence: $(EQ_STAGE)
 
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
+# The whole sign-off of this block takes about 40 GB with more cores
+SIGNOFF_CORES ?= 4
+
 .PHONY: bench
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/so-bench
@@ -236,11 +239,13 @@ MANUFACTURING_CHECK = python3 scripts/check_manufacturing.py --def $(BUILD)/fina
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
 	$(FLOORPLAN_CHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def \
 	  --chains $(BUILD)/place/scan_chains.txt || status=1; \
 	$(CLOCK_CHECK) || status=1; \
 	$(MANUFACTURING_CHECK) || status=1; \
+	$(SUBMAKE) scan_shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(SUBMAKE) reset_check || status=1; \
 	exit $$status
 
 .PHONY: model
@@ -248,12 +253,45 @@ model:
 	$(MAKE) -C model/rumur
 
 # ----------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------
+
+CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(MACROS:%=model/macros/%.sv)
+
+# The latest layout netlist against the chain list of placement. SCAN_EDIT
+# takes a test input from tests/cases that changes a copy of either.
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v $(BUILD)/route/$(DESIGN).v \
+                                       $(BUILD)/place/$(DESIGN).v))
+SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+SCAN_DIR     ?= $(BUILD)/scan_shift
+SCAN_EDIT    ?=
+
+.PHONY: scan_shift
+scan_shift:
+	@$(SCAN_SHIFT_COMMAND) --netlist '$(SCAN_NETLIST)' --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
+	  $(SCAN_EDIT:%=--edit %)
+
+# The RTL, then the final netlist once it exists. RESET_PATCH takes a test
+# input from tests/cases that changes a copy of the RTL.
+RESET_NETLIST ?= $(wildcard $(BUILD)/final/$(DESIGN).v)
+RESET_DIR     ?= $(BUILD)/reset_check
+RESET_PATCH   ?=
+
+.PHONY: reset_check
+reset_check:
+	@$(RESET_CHECK_COMMAND) --rtl '$(RTL_FILES)' --out $(RESET_DIR)/rtl $(RESET_PATCH:%=--patch %)
+	@$(if $(RESET_NETLIST), \
+	  $(RESET_CHECK_COMMAND) --netlist $(RESET_NETLIST) --out $(RESET_DIR)/netlist, \
+	  echo "reset_check: no final netlist, the RTL alone was checked")
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
 CI_DIR   := build/ci
 SUBMAKE   = $(MAKE) --no-print-directory
-CI_BENCH  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/so-bench
+CI_BENCH  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/so-bench
 CI_EARLY  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/so-early
 
 # Steps with their needs; the sign-off runs and the checks of the placed

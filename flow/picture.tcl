@@ -16,6 +16,12 @@ set status [catch {
   read_def $::env(PICTURE_DEF)
 
   set dir   $::env(PICTURE_DIR)
+
+  # Micrometres a pixel; the README's picture takes a coarser one
+  set resolution 0.12
+  if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+  }
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -28,14 +34,14 @@ set status [catch {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
-  save_image -resolution 0.12 -area $area [file join $dir placed.png]
+  save_image -resolution $resolution -area $area [file join $dir placed.png]
 
   # Congestion of the trial route over the placed cells
   if {[info exists ::env(PICTURE_MARKERS)] && [file exists $::env(PICTURE_MARKERS)]} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(PICTURE_MARKERS)]
     gui::select_marker_category $markers
     gui::set_display_controls "Instances/StdCells/*" visible false
-    save_image -resolution 0.12 -area $area [file join $dir congestion.png]
+    save_image -resolution $resolution -area $area [file join $dir congestion.png]
   }
 } message]
 if {$status} {

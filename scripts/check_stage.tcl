@@ -139,10 +139,31 @@ proc stitched_ends {names} {
   return $kept
 }
 
+# An input port that drives nothing is no path's end; the timer lists such
+# ports once repair has removed their dangling port buffers
+proc unread_inputs {names} {
+  set kept {}
+  set unread 0
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      incr unread
+      continue
+    }
+    lappend kept $name
+  }
+  if {$unread} {
+    note "unread inputs left out of the unconstrained ends: $unread"
+    set kept [lsearch -all -inline -not $kept Warning*]
+  }
+  return $kept
+}
+
 foreach option {-no_output_delay -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks} {
   set names [setup_warnings $option]
   if {$option eq "-unconstrained_endpoints"} {
-    set names [stitched_ends $names]
+    set names [unread_inputs [stitched_ends $names]]
   }
   if {[llength $names]} {
     fail "check_setup $option: [lrange $names 0 9]"

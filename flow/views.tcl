@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# views.tcl
+# Hand-off views: abstract, parasitics, netlist, constraints, Liberty
+# ----------------------------------------------------------------------
+
+# VIEW names the session: abstract, or one corner (slow, typical, fast)
+# whose Liberty model is written from the files of the abstract session
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set view        $::env(VIEW)
+set view_rules  [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+set view_libs   [dict create slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS]
+set base        [file join $stage_dir $design]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+set corner [expr {$view eq "abstract" ? "slow" : $view}]
+foreach lib [concat $::env([dict get $view_libs $corner]) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(STAGE_INPUT)
+set block [flow_block]
+
+# ----------------------------------------------------------------------
+# Abstract, parasitics, netlist and constraints
+# ----------------------------------------------------------------------
+
+# Every layer in use is blocked over the whole die, except that M6 and M7
+# stay open along each reserved track, with the layer's spacing on both
+# sides, for the cluster's own routing over the block
+proc view_open_strips {layer_name} {
+  set layer  [flow_layer $layer_name]
+  set die    [[flow_block] getDieArea]
+  set keep   [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set strips {}
+  if {[flow_is_horizontal $layer_name]} {
+    set low [$die yMin]
+    foreach track [flow_reserved_tracks $layer_name] {
+      lappend strips [list [$die xMin] $low [$die xMax] [expr {$track - $keep}]]
+      set low [expr {$track + $keep}]
+    }
+    lappend strips [list [$die xMin] $low [$die xMax] [$die yMax]]
+  } else {
+    set low [$die xMin]
+    foreach track [flow_reserved_tracks $layer_name] {
+      lappend strips [list $low [$die yMin] [expr {$track - $keep}] [$die yMax]]
+      set low [expr {$track + $keep}]
+    }
+    lappend strips [list $low [$die yMin] [$die xMax] [$die yMax]]
+  }
+  set rects {}
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {$x1 > $x0 && $y1 > $y0} {
+      lappend rects [format "     RECT  %.4f %.4f %.4f %.4f ;" \
+        [flow_um $x0] [flow_um $y0] [flow_um $x1] [flow_um $y1]]
+    }
+  }
+  return $rects
+}
+
+proc view_abstract {path} {
+  write_abstract_lef -bloat_occupied_layers $path.full
+  set handle [open $path.full]
+  set lines  [split [read $handle] "\n"]
+  close $handle
+  file delete $path.full
+
+  set output {}
+  set layer  ""
+  set open   0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set open 1
+    } elseif {$open && [regexp {^\s*END\s*$} $line]} {
+      set open 0
+    }
+    if {$open && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend output $line
+      if {$layer in $::reserved_layers} {
+        lappend output {*}[view_open_strips $layer]
+      }
+      continue
+    }
+    if {$open && $layer in $::reserved_layers && [regexp {^\s*RECT\s} $line]} {
+      continue
+    }
+    lappend output $line
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $output "\n"]
+  close $handle
+}
+
+# The models take no driving cell at the clock port, which would count
+# into every arc of the block
+proc view_model_constraints {path} {
+  set handle [open $::env(FUNC_SDC)]
+  set lines  [split [read $handle] "\n"]
+  close $handle
+  set handle [open $path w]
+  foreach line $lines {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+      puts $handle $line
+    }
+  }
+  close $handle
+}
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+
+# The abstract session writes the layout's views and the files that each
+# corner's session reads
+if {$view eq "abstract"} {
+  view_abstract $base.lef
+  view_model_constraints ${base}_model.sdc
+
+  read_sdc $::env(FUNC_SDC)
+  write_sdc $base.sdc
+
+  # The netlist leaves out fillers and taps, which have no function
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $base.v
+
+  extract_parasitics -ext_model_file $view_rules
+  write_spef $base.spef
+} else {
+  read_sdc ${base}_model.sdc
+  read_spef $base.spef
+  write_timing_model -library_name ${design}_$view -cell_name $design ${base}_$view.lib
+}

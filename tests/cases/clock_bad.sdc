@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# clock_bad.sdc
+# Constraints of the bad clock tree case
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
