@@ -235,6 +235,13 @@ CLOCK_CHECK = env $(FLOW_ENV) CHECK_DEF=$(BUILD)/final/$(DESIGN).def CHECK_SPEF=
                 CHECK_SDC=$(FUNC_SDC) $(PNR_COMMAND) scripts/check_clock.tcl
 MANUFACTURING_CHECK = python3 scripts/check_manufacturing.py --def $(BUILD)/final/$(DESIGN).def
 
+.PHONY: clock_check manufacturing_check
+clock_check:
+	$(CLOCK_CHECK)
+
+manufacturing_check:
+	$(MANUFACTURING_CHECK)
+
 # Every check runs, and any failure fails the target at the end
 .PHONY: signoff
 signoff: views
@@ -291,7 +298,7 @@ reset_check:
 
 CI_DIR   := build/ci
 SUBMAKE   = $(MAKE) --no-print-directory
-CI_BENCH  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/so-bench
+CI_BENCH  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/so-bench
 CI_EARLY  = $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CI_DIR)/so-early
 
 # Steps with their needs; the sign-off runs and the checks of the placed

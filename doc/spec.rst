@@ -289,9 +289,9 @@ synchronizers released during test. The chains follow the rules below.
   die and returns to its ports on the west edge.
 
 The chain count follows from the flop count. At the estimate of 23,000 flops the ``clk``
-domain holds about 22,850 scan flops, which need 23 chains of at most 1,000 (993 on average),
-and the ``pclk`` chain makes 24. This leaves under 1% of room, so the count is set again from
-the first synthesis, and the scan ports of the interface follow it.
+domain would need 23 chains of at most 1,000, and the ``pclk`` chain would make 24. The first
+synthesis gave 38,539 flops, so the block has 44 chains: 43 for ``clk``, of at most 893 flops
+in run r03, and one for ``pclk``. The scan ports of the interface are 44 wide.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every clock gate. It is
 a high-fanout net and gets its own buffer tree. The scan outputs are driven low until the
@@ -410,9 +410,30 @@ and the outline changes only through the utilization and the aspect.
 6.5 Sizes from the first synthesis
 ----------------------------------
 
-The cell area, the outline and every figure of this section that follows from them will be
-entered from the first synthesis of the block at full size, and the outline is then frozen with
-the RTL.
+The first synthesis at full size (runs r01 and r02 in the run log) gave 120,114 cells and
+38,539 flops at one atomic lane, about 2.4 times the estimate of section 2.1. The table below
+gives the outline that follows from it, as the floorplan script derives it in run r03.
+
+=================================  ================================================  =========
+Item                               Basis                                             Figure
+=================================  ================================================  =========
+Cells after scan replacement       Synthesized cells, flops at the scan flop's area  22,927 um2
+Macros                             16 x 64x64 and 8 x 32x46                          4,562 um2
+Core at 46%                        (22,927 + 4,562) / 0.46, on the row and site      59,761 um2
+                                   grids: 299.916 x 199.260 um
+Die                                3:2, the core 1.08 um inside                      302.076 x
+                                                                                     201.420 um
+=================================  ================================================  =========
+
+The die area is 60,844 um2. The RTL and this outline were frozen at commit 2aede16, and the
+floorplan settings hold the outline as fixed numbers from then on. An RTL change after the
+freeze needs a reason from a report, a review or a failing test, recorded in the run log or the
+design review.
+
+The slices are then 75.5 um wide and the pin pitch on the north and south edges about 122 nm,
+so the pin sites per slice rise by a third over section 6.3. The crossbar cuts of section 6.4
+grow with the die height: the trial route of run r03 used 26% of the free tracks at the
+vertical midline and 20% at the horizontal one.
 
 7. Clock tree
 =============

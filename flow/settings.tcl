@@ -15,9 +15,10 @@ set floorplan_aspect        1.5
 set floorplan_core_margin   1.08
 set floorplan_site          asap7sc7p5t
 
-# Fixed die and core {x0 y0 x1 y1} from RTL freeze on; empty derives them
-set floorplan_die           {}
-set floorplan_core          {}
+# Fixed die and core {x0 y0 x1 y1} from RTL freeze on (commit 2aede16),
+# as the utilization and aspect above derived them in run r03
+set floorplan_die           {0 0 302.076 201.420}
+set floorplan_core          {1.08 1.08 300.996 200.340}
 
 # ----------------------------------------------------------------------
 # Reserved tracks
