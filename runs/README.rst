@@ -1,0 +1,33 @@
+==========================================
+Dosso-DSMEM run log
+==========================================
+
+1. Runs
+=======
+
+Each run that decided something is listed below, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree the
+clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 are the
+flow's, after routing, from parasitics estimated on the global route. Overflow is in tracks over
+all gcell edges at global routing. Area is the standard-cell area without macros.
+
+====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
+Run   Date        Stage        Commit      WNS (ps)   TNS (ns)   Hold      Over-   DRC       Cell area
+                                                                 (ps)      flow              (um2)
+====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
+r01   2026-12-19  synthesis    (working)   +4 (est)   n/a        n/a       n/a     n/a       17,793
+r02   2026-12-20  synthesis    2aede16     -1 (est)   n/a        n/a       n/a     n/a       19,883
+r03   2026-12-20  placement    0b847fe     -50        -0.645     -11       82      n/a       24,774
+r04   2026-12-20  GDS          ed693b9     +25        0          +2        90      0         27,844
+====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
+
+2. Records
+==========
+
+The records of the runs are in this folder, one file a run:
+
+- ``r01-first-synthesis.rst``: the first synthesis at full size and the choice of atomic lanes.
+- ``r03-placement.rst``: the first placement on the designed floorplan and the global-route
+  trial.
+- ``r04-first-full-pass.rst``: the first full pass to GDS, the project's own checks and the
+  sign-off.
