@@ -78,10 +78,18 @@ mutants        PASS        2 of 2 (29 of 30, 20 of 20)
 antenna        N/A         the kit has no antenna rules
 =============  ==========  ====================================================
 
-The typical corner of the functional mode had written its reports: setup +157 ps, hold
-+12 ps, and ten slew misses of 366 to 376 ps against 320 ps, all at the SE pins of the
-clock-gate copies of ``u_response_xbar`` output 2, which ``scan_en`` drives. The ECO stage
-checks slew at the slow and fast corners only, so it did not see them.
+The functional mode's slow and typical corners had written their reports, listed below.
+
+=========  ==========  ==========  ===============================================
+Corner     Setup WNS   Hold WNS    Slew misses (limit 320 ps)
+=========  ==========  ==========  ===============================================
+SS         +29.6 ps    +26.5 ps    146, worst 581 ps
+TT         +157 ps     +12 ps      10, worst 376 ps
+=========  ==========  ==========  ===============================================
+
+Nearly every slew miss lies on the ``scan_en`` tree, at the SE pins of clock-gate copies and
+scan flops, for example ``u_response_xbar.g_output[2].u_flit_gate.u_cell_copy_11/SE`` at
+581 ps (SS). A few lie on rebuffers beside them.
 
 5. Diagnosis and next steps
 ===========================
@@ -89,6 +97,8 @@ checks slew at the slow and fast corners only, so it did not see them.
 The insertion delay misses by 7.6 ps at the far end of the ``clk`` tree, and the leaf level
 sets the spread: the trunk and H-tree reach the taps in SLVT, while the 60 um leaf clusters
 under the taps and the clock-gate copies add the rest. Smaller leaf clusters near the north-east
-slices, where the latest sinks lie, are the first fix to try. The slew misses need the ECO
-stage to check slew at the typical corner too, and a buffer on the ``scan_en`` branch of that
-clock-gate group.
+slices, where the latest sinks lie, are the first fix to try. Both modes hold ``scan_en``
+constant by case analysis, so the timer gives its nets no slew and neither the placement nor the
+ECO repair ever buffered the tree to the 2,051 clock-gate copies that the clock tree added. The
+fix is to lift the case analysis on ``scan_en`` for one slew and load repair after the clock
+tree and in each ECO round, and restore it for timing repair.
