@@ -6,7 +6,8 @@ The architecture was reviewed before any design work by engineers who had no par
 were given only the requirements and the architecture. They worked concrete cases through it
 step by step and recomputed its budgets. Every fault that they could show is listed below with
 its failing case, its severity, the fix now in the specification and the test or run that
-covers it. Testbench runs are named by their plusargs (``+test=...``).
+covers it. Findings R11 and R12 came from the first synthesis and layout runs and are kept
+the same way. Testbench runs are named by their plusargs (``+test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +106,23 @@ covers it. Testbench runs are named by their plusargs (``+test=...``).
        The response slots are sized from the read latency, five at one to three lanes and six
        at four. The first synthesis sets the atomic lanes.
      - First synthesis, with its cell count by unit, and the read rate of ``+test=workload``
+   * - R11
+     - Found in run r03, the first placement. The worst grant path, from
+       ``u_core[3].u_req_in.flit_valid_q`` through the arbiter of output 7 to
+       ``u_core[7].u_req_in.ready_q``, arrives at 948 ps against its budget of 800 ps, because
+       the grant also reaches the request stage's ready and count flops.
+     - Minor
+     - None in the RTL yet: the path meets the clock with 56 ps to spare after the clock tree
+       and routing (run r04), and the sign-off at SS passes setup. Registering a one-hot target
+       in the request stage would take about three gates off it.
+     - Placed and routed timing, group grant
+   * - R12
+     - Found in runs r01 and r02. The first synthesis gave 120,114 cells and 38,539 flops, 2.4 times the
+       estimate, so 24 scan chains of at most 1,000 flops could not hold them.
+     - Minor
+     - The scan ports were widened to 44 chains before RTL freeze. The outline follows the
+       synthesized area at the fixed 46% utilization.
+     - Floorplan and scan check, scan shift simulation
 
 The cases below were worked through and held: the request table full while responses return,
 ``rsp_ready`` low for 100 cycles, the membership handshake with either side reset in

@@ -78,13 +78,15 @@ mutants        PASS        2 of 2 (29 of 30, 20 of 20)
 antenna        N/A         the kit has no antenna rules
 =============  ==========  ====================================================
 
-The functional mode's slow and typical corners had written their reports, listed below.
+The functional mode's three corners had written their reports, listed below. The shift mode,
+the power, IR-drop, grid, routing, DRC and LVS checks were still running.
 
 =========  ==========  ==========  ===============================================
 Corner     Setup WNS   Hold WNS    Slew misses (limit 320 ps)
 =========  ==========  ==========  ===============================================
 SS         +29.6 ps    +26.5 ps    146, worst 581 ps
 TT         +157 ps     +12 ps      10, worst 376 ps
+FF         +225 ps     +3.4 ps     none
 =========  ==========  ==========  ===============================================
 
 Nearly every slew miss lies on the ``scan_en`` tree, at the SE pins of clock-gate copies and
