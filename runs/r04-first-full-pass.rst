@@ -89,6 +89,9 @@ TT         +157 ps     +12 ps      10, worst 376 ps
 FF         +225 ps     +3.4 ps     none
 =========  ==========  ==========  ===============================================
 
+In the shift mode the typical corner gave +5,626 ps of setup, +11.8 ps of hold and 14 slew
+misses on the same tree; the slow and fast corners had not finished.
+
 Nearly every slew miss lies on the ``scan_en`` tree, at the SE pins of clock-gate copies and
 scan flops, for example ``u_response_xbar.g_output[2].u_flit_gate.u_cell_copy_11/SE`` at
 581 ps (SS). A few lie on rebuffers beside them.
