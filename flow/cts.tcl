@@ -17,12 +17,12 @@ foreach part {padding reports} {
 # west core edge, clear of the south macro band
 set trunk_master      BUFx16f_ASAP7_75t_SL
 set trunk_tap_master  BUFx12f_ASAP7_75t_SL
-set trunk_segment     120.0
+set trunk_segment     125.0
 set trunk_inset       3.0
 set trunk_layers      M6-M7
 set trunk_prefix      clock_trunk
 
-# Leaf trees below the taps and the gates
+# Leaf trees below the taps
 set leaf_buffers      {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set leaf_cluster_size 40
 set leaf_diameter     60
@@ -391,7 +391,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-
 # Trunk buffers to legal sites before the leaf trees are placed around them
 padding_apply
 detailed_placement
@@ -415,6 +414,36 @@ set leaf_options [list -buf_list $leaf_buffers -root_buf [lindex $leaf_buffers e
   -distance_between_buffers $leaf_distance -apply_ndr none]
 clock_tree_synthesis -clk_nets [[[$block findBTerm pclk] getNet] getName] {*}$leaf_options
 clock_tree_synthesis -clk_nets $tap_nets {*}$leaf_options -no_insertion_delay
+
+# The tree builder puts a root buffer of its own beside each tap, so a tap
+# buffer drives that one cell and adds a stage to every path. The tap
+# buffers are taken out, and the H-tree wire runs to the root buffers.
+set h_nets {}
+foreach tap $taps {
+  set tap_net  [lindex $tap 2]
+  set tap_inst ""
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_inst [$iterm getInst]
+    }
+  }
+  set h_net [[$tap_inst findITerm A] getNet]
+  $h_net setDoNotTouch 0
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm getInst] ne $tap_inst} {
+      $iterm disconnect
+      $iterm connect $h_net
+    }
+  }
+  $tap_inst setDoNotTouch 0
+  odb::dbInst_destroy $tap_inst
+  odb::dbNet_destroy $tap_net
+  $h_net setDoNotTouch 1
+  if {[$h_net getName] ni $h_nets} {
+    lappend h_nets [$h_net getName]
+  }
+}
+set tap_nets $h_nets
 
 # ----------------------------------------------------------------------
 # Macro clock pins
@@ -553,10 +582,22 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    [[lindex $iterms 0] getInst] setDoNotTouch 1
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set cell [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$cell getMaster] getName]]} {
+    $cell setDoNotTouch 1
   }
 }
+
+# The constraints hold scan_en constant, which leaves its nets without
+# wire estimates and its slew unrepaired, though its tree now also reaches
+# every gate copy. It switches for one repair of its slew and load.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+flow_figure scan_enable_slew_misses [sta::max_slew_violation_count]
 
 # Port budgets count from the mean clock arrival, which the constraints
 # take from the built tree

@@ -55,9 +55,12 @@ proc eco_misses {prefix} {
       set misses 1
     }
   }
+  # Both modes hold scan_en constant; its tree is judged as if it switched
+  unset_case_analysis [get_ports $::scan_enable_port]
   set slew [sta::max_slew_violation_count]
   set load [sta::max_capacitance_violation_count]
   set fans [sta::max_fanout_violation_count]
+  set_case_analysis 0 [get_ports $::scan_enable_port]
   flow_figure ${prefix}_slew_misses   $slew
   flow_figure ${prefix}_load_misses   $load
   flow_figure ${prefix}_fanout_misses $fans
@@ -102,6 +105,7 @@ proc eco_round {} {
       set hold 1
     }
   }
+  unset_case_analysis [get_ports $::scan_enable_port]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                         + [sta::max_fanout_violation_count]}]
 
@@ -110,6 +114,7 @@ proc eco_round {} {
   if {$electrical} {
     repair_design
   }
+  set_case_analysis 0 [get_ports $::scan_enable_port]
   if {$setup} {
     repair_timing -setup -setup_margin $::eco_setup_margin
   }

@@ -12,19 +12,21 @@ global_route -congestion_report_file [file join $stage_dir congestion.rpt] \
   -allow_congestion -verbose
 
 # ----------------------------------------------------------------------
-# Midline cuts
+# Slice borders and midlines
 # ----------------------------------------------------------------------
 
-# A net crosses a midline on a layer where one of its guides on that layer
+# A net crosses a border on a layer where one of its guides on that layer
 # reaches half a gcell past the line on both sides. The free tracks are
-# those of the layer along the line, less the reserved ones.
-proc trial_cut {direction} {
+# those of the layer along the line, less the reserved ones. The borders
+# are at a quarter, half and three quarters of the width and at half the
+# height, between the eight core slices.
+proc trial_cut {direction fraction name} {
   set block [flow_block]
   set die   [$block getDieArea]
   if {$direction eq "vertical"} {
-    set line [expr {([$die xMin] + [$die xMax]) / 2}]
+    set line [expr {round([$die xMin] + $fraction * [$die dx])}]
   } else {
-    set line [expr {([$die yMin] + [$die yMax]) / 2}]
+    set line [expr {round([$die yMin] + $fraction * [$die dy])}]
   }
 
   set crossings [dict create]
@@ -58,16 +60,18 @@ proc trial_cut {direction} {
     }
     set tracks [expr {[llength [flow_tracks $layer_name]] - [llength [flow_reserved_tracks $layer_name]]}]
     set share  [expr {$tracks > 0 ? 100.0 * $demand / $tracks : 0.0}]
-    flow_figure "cut_${direction}_$layer_name" [format "%d nets on %d tracks (%.0f%%)" $demand $tracks $share]
+    flow_figure "cut_${name}_$layer_name" [format "%d nets on %d tracks (%.0f%%)" $demand $tracks $share]
     incr total_demand $demand
     incr total_tracks $tracks
   }
-  flow_figure "cut_${direction}_all" [format "%d nets on %d tracks (%.0f%%)" \
+  flow_figure "cut_${name}_all" [format "%d nets on %d tracks (%.0f%%)" \
     $total_demand $total_tracks [expr {100.0 * $total_demand / max(1, $total_tracks)}]]
 }
 
-trial_cut vertical
-trial_cut horizontal
+trial_cut vertical   0.25 west_quarter
+trial_cut vertical   0.50 vertical
+trial_cut vertical   0.75 east_quarter
+trial_cut horizontal 0.50 horizontal
 
 write_guides [file join $stage_dir $design.guide]
 write_def [file join $stage_dir $design.def]
