@@ -6,8 +6,8 @@ The architecture was reviewed before any design work by engineers who had no par
 were given only the requirements and the architecture. They worked concrete cases through it
 step by step and recomputed its budgets. Every fault that they could show is listed below with
 its failing case, its severity, the fix now in the specification and the test or run that
-covers it. Findings R11 and R12 came from the first synthesis and layout runs and are kept
-the same way. Testbench runs are named by their plusargs (``+test=...``).
+covers it. Findings R11 and R12 came from the first synthesis and layout runs, and R13 to R18
+from a second review of the plan after RTL freeze. They are kept the same way. Testbench runs are named by their plusargs (``+test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +123,70 @@ the same way. Testbench runs are named by their plusargs (``+test=...``).
      - The scan ports were widened to 44 chains before RTL freeze. The outline follows the
        synthesized area at the fixed 46% utilization.
      - Floorplan and scan check, scan shift simulation
+   * - R13
+     - Word X is 0 and two one-lane atomics each add 1. The first's read is accepted, ``rd_ready``
+       is low for a cycle, and the second's read is accepted before the first's write-back. The
+       plan forwards only to an atomic that enters the ALU directly after the first, so the
+       second would add to the stale word and X would end at 1. A multi-pass first atomic would
+       also leave only its last lanes in the result register.
+     - Serious
+     - None needed in the RTL. An atomic is marked forwarded at issue when the last atomic
+       issued was on its word and no plain write has issued since, whatever the gap. Every
+       pass writes the whole merged word into the write data register, which keeps it until the
+       next ALU pass or plain write, and a forwarded atomic waits for the write-back to be
+       accepted before its first pass.
+     - ``+test=atomics``, back-to-back atomics with read and write stalls and gaps
+   * - R14
+     - All cores are members and ``rst_n`` alone is pulsed. Core 0 arrives at barrier 3 in the
+       first cycles after the release, before the membership copy has arrived. The arrival is
+       ignored with no sign at the port, the other seven arrive later, and the barrier never
+       completes.
+     - Serious
+     - The barrier port has ``bar_arrive_ready``, high when the port is open like
+       ``cN_req_ready``. An arrival takes place only with valid and ready high.
+     - ``+test=reset_core``, arrival held across the port opening
+   * - R15
+     - A lock word at byte address 4 is lane 1 of its 128-bit word. CAS acted only on lanes 0
+       and 2, with the compare value in the next lane, so half of the 32-bit words could not be
+       the target of a compare-and-swap.
+     - Serious
+     - CAS acts on at most one lane of each pair (0 and 1, 2 and 3) and takes its compare value
+       from the other lane of the pair. Selecting both lanes of a pair is an opcode error.
+     - ``+test=atomics``, CAS on every lane and lane pair
+   * - R16
+     - Cores 0 and 1 are members and core 0 arrives at barrier 3. Core 0 is removed and later
+       added again. Its old mask bit was kept, so core 1's arrival alone completes the barrier
+       in the new job before core 0 has arrived.
+     - Serious
+     - The mask bits of cores outside the membership are cleared on the edge after a new
+       membership is taken. MEMBERSHIP has a PENDING bit, so software can wait for the removal
+       to be taken before adding the core again.
+     - ``+test=barrier``, removal and re-adding with an old arrival
+   * - R17
+     - An error record is in the crossing to the APB domain when ``rst_n`` alone is asserted.
+       The request is cleared, but the APB side may already see it synchronized high. A new
+       record taken straight after the release could change the held data while the APB side
+       captures it, giving a mixed record.
+     - Minor
+     - The held data word was already kept through the reset. After ``rst_n`` rises the error
+       crossing takes no new record for 64 ``clk`` cycles, more than three ``pclk`` periods, so
+       the old request has left the APB side. An assertion in the crossing checks that new data
+       is held only while the destination sees no request.
+     - ``+test=reset_core``, reset swept across a record in the crossing; assertion in the
+       crossing
+
+   * - R18
+     - Each input bus of the plan runs to output multiplexers in all eight slices and so
+       crosses seven slice borders: 17,248 crossings for 2,464 bits against about 22,800 free
+       tracks on the four borders, 76% before power, clock and local wiring. The plan counted
+       only the midlines and claimed about half.
+     - Serious
+     - The output multiplexers sit at the die centre with the arbiters, so each input bus ends
+       there and one selected bus runs to each output slice. The crossbar is one flat unit, and
+       placement already put 99% of its cells in the middle half of the die in both directions.
+       The trial route reports every slice border.
+     - Route trial of run r05: 18%, 26% and 17% of the free tracks at the three vertical
+       borders, 20% at the horizontal midline
 
 The cases below were worked through and held: the request table full while responses return,
 ``rsp_ready`` low for 100 cycles, the membership handshake with either side reset in

@@ -79,7 +79,7 @@ Code      Name        Operation
 ``0x2``   FENCE       Release fence. Completes when this core has no write or atomic
                       outstanding. Address, mask and data are ignored.
 ``0x4``   SWAP        Lane := operand
-``0x5``   CAS         Compare-and-swap on lane 0 and lane 2, see 3.3
+``0x5``   CAS         Compare-and-swap on one lane of each pair, see 3.3
 ``0x8``   ADD         Lane := lane + operand, modulo 2^32
 ``0x9``   AND         Lane := lane AND operand
 ``0xA``   OR          Lane := lane OR operand
@@ -95,10 +95,11 @@ Codes ``0x3``, ``0x6`` and ``0x7`` are unknown. The operand of lane k is data la
 3.3 Compare-and-swap
 --------------------
 
-CAS acts on lane 0 when mask bits 3 to 0 are set and on lane 2 when mask bits 11 to 8 are set.
-For each such lane k, the swap value is data lane k and the compare value is data lane k+1. If
-the stored lane k equals the compare value, it is replaced by the swap value. Mask bits 7 to 4
-and 15 to 12 must be clear.
+The lanes form two pairs, lanes 0 and 1 and lanes 2 and 3. CAS acts on each lane k whose four
+mask bits are set, and at most one lane of each pair may be selected, so any 32-bit word can be
+the target. For each such lane k, the swap value is data lane k and the compare value is data
+lane k XOR 1, the other lane of its pair. If the stored lane k equals the compare value, it is
+replaced by the swap value. The other lane of the pair is left unchanged.
 
 3.4 Checks and error status
 ---------------------------
@@ -113,7 +114,7 @@ Step   Condition                                                        Status
 2      Opcode FENCE: no further checks                                  ``0`` (OK)
 3      Core N, or the target core ``addr[16:14]``, is not a member      ``1`` (MEMBER)
 4      Atomic whose mask has a lane with some but not all bits set,     ``2`` (OPCODE)
-       an empty mask, or a CAS with a bit of mask [7:4] or [15:12] set
+       an empty mask, or a CAS that selects both lanes of a pair
 =====  ==============================================================  ==================
 
 Every failed check also sets a sticky error bit and may fill the error log (section 8).
@@ -150,7 +151,7 @@ Request          Response data
 READ             The word as it stood when the shared memory accepted the read
 WRITE, FENCE     Zero
 Atomic           The old value of each lane that the atomic acted on, zero in the
-                 other lanes. CAS returns the old value of lane 0 and lane 2.
+                 other lanes. CAS returns the old value of each lane it acted on.
 Any error        Zero
 ===============  ==================================================================
 
@@ -230,9 +231,11 @@ Read, then write to one word, from one     The read returns the old word, even w
 core, with ``rd_ready`` low and            write channel is free (the write waits).
 ``wr_ready`` high
 Write, then read to one word               The read returns the written bytes.
-Atomic, then atomic to one word            The second uses the first one's result. Two
-                                           atomics on one word in consecutive cycles forward
-                                           the result in one cycle.
+Atomic, then atomic to one word            The second uses the first one's result, whatever
+                                           the gap between them and whatever stalls of
+                                           ``rd_ready`` or ``wr_ready`` fall between their
+                                           reads. Two atomics on one word in consecutive
+                                           cycles forward the result in one cycle.
 Atomic, other atomic, atomic on the first  The third waits for the first one's write; the
 word (add W, add X, add W)                 running sum of W is exact.
 Plain write, then atomic to one word       The atomic sees the written value.
@@ -240,6 +243,11 @@ Atomic, then read to one word              The read returns the atomic's result.
 Read and write channels stalled apart      Reads and writes to different words proceed
                                            independently. Accesses to one word wait.
 Eight barrier arrivals in one cycle        All eight are counted in that cycle (section 7).
+Barrier arrival while the port is closed   ``bar_arrive_ready`` is low, so the arrival waits
+                                           and is counted once the port opens.
+Core removed from a barrier it arrived at  Its mask bit is cleared when the core domain takes
+and added again                            the membership without it, so only a new arrival
+                                           counts after it is added again.
 Membership change against a request in     A request accepted before the core domain takes
 flight                                     the new membership completes under the old one.
                                            See 8.3 for the time bound.
@@ -249,15 +257,23 @@ APB access against a reset                 See section 9.
 7. Barrier port
 ===============
 
-The barrier signals are listed below. They are sampled and driven on ``clk``.
+The barrier signals are listed below. They are sampled and driven on ``clk``. An arrival of
+core N takes place on a rising edge at which ``bar_arrive_valid[N]`` and
+``bar_arrive_ready[N]`` are both high. The core holds ``bar_arrive_valid[N]`` and its barrier
+number stable from the cycle in which it raises the valid until the transfer.
 
 ======================  =========  ======  =================================================
 Port                    Direction  Bits    Description
 ======================  =========  ======  =================================================
 ``bar_arrive_valid``    in         8       Bit N: core N arrives in this cycle
 ``bar_arrive_id``       in         32      Bits [4N+3:4N]: the barrier core N arrives at
+``bar_arrive_ready``    out        8       Bit N: an arrival of core N is taken on this edge
 ``bar_phase``           out        16      Phase bit of each barrier
 ======================  =========  ======  =================================================
+
+``bar_arrive_ready`` comes from registers and does not depend on ``bar_arrive_valid``. All eight
+bits are high together, once the core domain is out of reset and holds a valid membership, and
+low otherwise, like ``cN_req_ready``.
 
 Each barrier has an arrival mask of eight bits and a phase bit, both zero after reset. An
 arrival is handled as follows.
@@ -270,8 +286,10 @@ arrival is handled as follows.
 All arrivals sampled on one edge are applied together. A barrier completes when the membership
 is not empty and its mask covers every member. Its phase bit then toggles and its mask clears.
 The condition is evaluated in every cycle, so removing a member that has not arrived completes
-the barrier. Mask bits of removed members are kept. ``bar_phase`` changes on the second rising
-edge after the edge that samples the completing arrival, at the latest.
+the barrier. The mask bits of cores that are not members are cleared on the edge after the core
+domain takes a new membership, so an arrival made before a core was removed never counts after
+it is added again. ``bar_phase`` changes on the second rising edge after the edge that samples
+the completing arrival, at the latest.
 
 8. APB registers
 ================
@@ -308,6 +326,8 @@ Address    Name              Access  Fields
 =========  ================  ======  ==========================================================
 ``0x000``  ID                RO      ``0x4453_4D01``
 ``0x004``  MEMBERSHIP        RW      [7:0] MEMBERS: bit N set when core N is a member.
+                                     [30] PENDING (RO): set by a write of byte 0, cleared
+                                     when the core domain has taken the written value.
                                      [31] VALID (RO): set by the first write of byte 0,
                                      cleared by ``preset_n``. Reset value 0.
 ``0x008``  ERROR_STATUS      W1C     [7:0] MEMBER error per requesting core, [15:8] OPCODE
@@ -334,6 +354,17 @@ When several errors occur before one transfer, ERROR_LOG keeps the one that the 
 saw first (in one cycle, the lowest requesting core first, and request errors before barrier
 errors).
 
+Software that removes a core and adds it again waits for PENDING to clear between the two
+writes, so that the removal takes effect in the core domain. PENDING clears at most 13 ``pclk``
+cycles after the write completes while the core domain is out of reset. The bound is two
+transfers of the continuous membership crossing: the one under way at the write, and the next,
+which carries the new value and whose acknowledge must return.
+
+After ``rst_n`` rises, the error crossing takes no new record for 64 ``clk`` cycles. A record
+that was in the crossing when ``rst_n`` fell is still delivered whole or not at all, and a new
+record cannot change the data under its capture. Errors of those 64 cycles are collected and
+reach the APB registers at most 10 ``pclk`` cycles after the window ends.
+
 9. Resets
 =========
 
@@ -343,18 +374,18 @@ errors).
 While ``rst_n`` is low, and afterwards until a valid membership has arrived from the APB
 domain, the block behaves as below.
 
-- ``cN_req_ready``, ``cN_rsp_valid``, ``cN_smem_rd_valid``, ``cN_smem_wr_valid`` and
-  ``bar_phase`` are low, so no transfer completes on any edge from the one after ``rst_n``
-  falls.
-- ``cN_smem_rvalid`` and ``bar_arrive_valid`` are ignored.
+- ``cN_req_ready``, ``cN_rsp_valid``, ``cN_smem_rd_valid``, ``cN_smem_wr_valid``,
+  ``bar_arrive_ready`` and ``bar_phase`` are low, so no transfer completes on any edge from the
+  one after ``rst_n`` falls.
+- ``cN_smem_rvalid`` is ignored.
 - Every request in flight, every response not yet delivered, the request tables, the reorder
   buffers, the barrier masks and phases and any error not yet sent to the APB domain are lost.
   Requesters must not expect a response to a request accepted before the reset.
 
 The APB domain is not affected. Its membership register keeps its value, and the continuous
 transfer restores the core domain's copy within 80 cycles of ``clk`` after ``rst_n`` rises when
-VALID is set. A request presented in the first cycle after ``rst_n`` rises waits until
-``cN_req_ready`` rises and is then handled normally.
+VALID is set. A request or barrier arrival presented in the first cycle after ``rst_n`` rises
+waits until ``cN_req_ready`` or ``bar_arrive_ready`` rises and is then handled normally.
 
 9.2 APB-domain reset
 --------------------

@@ -35,8 +35,8 @@ Instance                        Module                   Job
   taken from the domain's reset synchronizer. A unit may register it once for fan-out.
 - ``port_open`` is the AND of the core domain's reset synchronizer output and the membership
   valid bit. It gates ``cN_req_ready``, ``cN_rsp_valid``, ``cN_smem_rd_valid``,
-  ``cN_smem_wr_valid`` and ``bar_phase`` combinationally, and qualifies ``cN_smem_rvalid`` and
-  ``bar_arrive_valid``. It is the last gate before the port, so that a reset closes the port
+  ``cN_smem_wr_valid`` and ``bar_phase`` combinationally, is itself ``bar_arrive_ready``, and
+  qualifies ``cN_smem_rvalid`` and ``bar_arrive_valid``. It is the last gate before the port, so that a reset closes the port
   on the next edge.
 - Every clock gate's enable includes the domain's reset, so that a reset reaches every flop.
   Valid bits, pointers and counters are never on a gated clock.
@@ -234,7 +234,7 @@ handed over. ``dsmem_apb_regs`` (``pclk``) decodes APB, holds the registers of i
 section 8.2, sends the membership and its VALID bit continuously through ``u_membership_cdc``,
 and merges the error transfers into ERROR_STATUS and ERROR_LOG.
 
-``dsmem_cdc_handshake`` (parameter ``WIDTH``) moves a held data word from a source domain to a
+``dsmem_cdc_handshake`` (parameters ``WIDTH`` and ``RESET_HOLD``) moves a held data word from a source domain to a
 destination domain by a four-phase request and acknowledge pair, each synchronized by
 ``dsmem_sync``. The source loads a new word only when the previous transfer has finished, and
 the destination sees a one-cycle ``data_valid`` with the word.

@@ -155,7 +155,8 @@ three atomic lanes and six at four (Target unit, section Response queue and oper
 Without contention each request port takes one request a cycle and each response port gives one
 response a cycle. A target processes ``ATOMIC_LANES`` words a cycle of full-mask atomics other
 than CAS. A single-word atomic is limited to one word a cycle. A CAS acts on at most two words
-of a flit, so it reaches two words a cycle at two or more lanes and one word a cycle at one.
+of a flit, one of each lane pair, so it reaches two words a cycle at two or more lanes and one
+word a cycle at one.
 
 3. Clocks, modes and resets
 ===========================
@@ -205,7 +206,8 @@ below.
 - ``cN_req_ready``, ``cN_rsp_valid``, ``cN_smem_rd_valid``, ``cN_smem_wr_valid`` and
   ``bar_phase`` are low from the first edge after ``rst_n`` falls, because each is gated by the
   synchronizer output as the last gate before its port.
-- ``cN_smem_rvalid`` and ``bar_arrive_valid`` are ignored.
+- ``bar_arrive_ready`` is low as well, so barrier arrivals wait, and ``cN_smem_rvalid`` is
+  ignored.
 - Requests in flight, responses not yet delivered, the request tables, the ROBs, the barrier
   masks and phases and the errors not yet handed to the APB domain are lost. The memory's read
   pipeline is reset with the block, so no read data returns for a read accepted before the
@@ -213,6 +215,8 @@ below.
 
 The APB domain runs on. Its membership register keeps its value, and the continuous transfer
 restores the core-domain copy within 80 ``clk`` cycles after ``rst_n`` rises when VALID is set.
+For 64 ``clk`` cycles after the release the error crossing loads no new record, so that a record
+cut off by the reset has left the APB side before new data is held.
 A request presented in the first cycle after ``rst_n`` rises waits for ``cN_req_ready`` and is
 then handled normally.
 
@@ -386,11 +390,14 @@ tracks. The ``clk`` pin is the lowest pin of the west edge, at the south-west co
 -----------------
 
 The crossbars are the main routing load, and they are sized by their cuts rather than by cell
-area. Each input's flit runs as a bus across the die to the output multiplexers of all eight
-slices, and any permutation of cores must run at full rate, so every bus crosses both midlines.
-Each midline is therefore crossed by 8 x 170 + 8 x 138 = 2,464 wires, counting the response
-destination that travels beside its flit to the arbiters. The tracks at each cut are listed
-below.
+area. Any permutation of cores must run at full rate, so every input bus reaches every output.
+If each input bus ran to output multiplexers in all eight slices, a bus would cross seven slice
+borders, 17,248 crossings for the 2,464 bits against about 22,800 free tracks on the four
+borders. The output multiplexers therefore sit at the die centre with the arbiters. Each input
+bus ends there and one selected bus runs from the centre to each output slice, so each
+midline is crossed by about 8 x 170 + 8 x 138 = 2,464 wires, counting the response destination
+that travels beside its flit to the arbiters. The crossbar is one flat unit, and placement puts
+its multiplexers at the centre by their connections. The tracks at each cut are listed below.
 
 ====================  ======================  ========  ======================  ========
 Cut                   Layers                  Length    Tracks off the          Crossbar
@@ -433,7 +440,10 @@ design review.
 The slices are then 75.5 um wide and the pin pitch on the north and south edges about 122 nm,
 so the pin sites per slice rise by a third over section 6.3. The crossbar cuts of section 6.4
 grow with the die height: the trial route of run r03 used 26% of the free tracks at the
-vertical midline and 20% at the horizontal one.
+vertical midline and 20% at the horizontal one. In run r05, 99% of the crossbars' cells were
+placed in the middle half of the die height and 99% between a quarter and three quarters of
+its width. That trial route used 18% of the free tracks at the west quarter border, 26% at
+the vertical midline, 17% at the east quarter border and 20% at the horizontal midline.
 
 7. Clock tree
 =============
@@ -443,10 +453,10 @@ vertical midline and 20% at the horizontal one.
 
 The ``clk`` pin is the lowest pin of the west edge, at the south-west corner, far from the
 crossbar and the north ports. A trunk on M6 and M7 runs from it to the die centre, a few um
-inside the west core edge and clear of the south macro band, with a repeater at least every
-60 um. From the centre an H-tree of two levels, also on M6 and M7, feeds sixteen taps, one at the
-centre of each 57 by 38 um quarter slice. Below the taps the tree builder makes the leaf trees
-on lower layers. Every clock net that drives no register or macro clock pin is a trunk net and
+inside the west core edge and clear of the south macro band, with one repeater at its middle.
+From the centre an H-tree of two levels, also on M6 and M7, feeds sixteen taps, one at the
+centre of each 75 by 50 um quarter slice. Below the taps the tree builder makes the leaf trees
+on lower layers, and its root buffer at each tap takes the H-tree wire directly. Every clock net that drives no register or macro clock pin is a trunk net and
 is routed on M6 and M7 only. The trunk and the H-tree use strong SLVT buffers (``BUFx16f`` and
 ``BUFx12f``). ``pclk`` has its own small tree at the west end.
 
@@ -468,6 +478,11 @@ Clock gate                                        1        45
 Leaf wires to the clock pins                               10
 Total                                                      320
 =====================================  =========  =======  ==========
+
+Run r04 built the trunk with a repeater every 82 um and a buffer at each tap ahead of the tree
+builder's own root buffer, and its latest register was reached at 357.6 ps. Both cost more
+buffer delay than they saved in wire. Without the tap buffers and with one trunk repeater, the
+estimated latest arrival after the clock tree fell from 362.5 to 335.6 ps in run r05.
 
 The target is at most 350 ps, which leaves about 30 ps. The far north-east slices set the
 figure. Skew is held within 80 ps, shared out as 15 ps between taps, which the H-tree balances

@@ -44,6 +44,9 @@ package dsmem_ref_pkg;
 
   localparam int CROSSING_CYCLES   = 80;
   localparam int ERROR_PCLK_CYCLES = 10;
+  localparam int ERROR_HOLD_CYCLES = 64;
+  localparam int PENDING_MIN_PCLK  = 3;
+  localparam int PENDING_MAX_PCLK  = 13;
 
   localparam real NEVER = 1.0e18;
 
@@ -69,6 +72,12 @@ package dsmem_ref_pkg;
 
   function automatic bit lane_selected(bit [15:0] mask, int lane);
     return &mask[4*lane +: 4];
+  endfunction
+
+  // A CAS may select at most one lane of each pair
+  function automatic bit cas_pair_clash(bit [15:0] mask);
+    return (lane_selected(mask, 0) && lane_selected(mask, 1)) ||
+           (lane_selected(mask, 2) && lane_selected(mask, 3));
   endfunction
 
   function automatic string opcode_name(bit [3:0] opcode);
@@ -127,7 +136,7 @@ package dsmem_ref_pkg;
       for (int lane = 0; lane < 4; lane++)
         if (|mask[4*lane +: 4] && !lane_selected(mask, lane))
           return ST_OPCODE;
-      if (opcode == OP_CAS && (|mask[7:4] || |mask[15:12]))
+      if (opcode == OP_CAS && cas_pair_clash(mask))
         return ST_OPCODE;
     end
     return ST_OK;
@@ -146,10 +155,10 @@ package dsmem_ref_pkg;
         if (mask[b])
           next[8*b +: 8] = data[8*b +: 8];
     end else if (opcode == OP_CAS) begin
-      for (int lane = 0; lane < 4; lane += 2)
+      for (int lane = 0; lane < 4; lane++)
         if (lane_selected(mask, lane)) begin
           response[32*lane +: 32] = old[32*lane +: 32];
-          if (old[32*lane +: 32] == data[32*(lane+1) +: 32])
+          if (old[32*lane +: 32] == data[32*(lane ^ 1) +: 32])
             next[32*lane +: 32] = data[32*lane +: 32];
         end
     end else if (is_atomic(opcode)) begin
@@ -212,6 +221,7 @@ package dsmem_ref_pkg;
 
   typedef struct {
     real        time_ns;
+    real        settled_ns;
     bit [7:0]   value;
   } membership_change_t;
 
@@ -243,6 +253,11 @@ package dsmem_ref_pkg;
     membership_change_t changes[$];
     bit [7:0]   apb_members;
     bit         apb_valid;
+    real        pending_write_ns;
+
+    // Core-domain resets, each fall with its rise (NEVER while rst_n is low)
+    real        core_fall_ns[$];
+    real        core_rise_ns[$];
 
     // Error events and the clears of ERROR_STATUS and ERROR_LOG
     error_event_t events[$];
@@ -265,6 +280,7 @@ package dsmem_ref_pkg;
       ordered           = 0;
       apb_members       = '0;
       apb_valid         = 0;
+      pending_write_ns  = -1.0;
       log_clear_ns      = 0.0;
       apb_reset_fall_ns = -1.0;
       apb_reset_rise_ns = -1.0;
@@ -329,9 +345,17 @@ package dsmem_ref_pkg;
         return;
       if (verbose)
         $display("model: membership %02h written at %0.1f ns", data[7:0], time_ns);
-      apb_members = data[7:0];
-      apb_valid   = 1;
-      changes.push_back('{time_ns, data[7:0]});
+      apb_members      = data[7:0];
+      apb_valid        = 1;
+      pending_write_ns = time_ns;
+      changes.push_back('{time_ns, time_ns + CROSSING_CYCLES * clk_ns, data[7:0]});
+    endfunction
+
+    // PENDING read as clear: the core domain holds the last value from then on
+    function void membership_taken(real time_ns);
+      foreach (changes[i])
+        if (changes[i].settled_ns > time_ns)
+          changes[i].settled_ns = time_ns;
     endfunction
 
     // Values the core domain may use at a time. Before the first valid membership the ports are
@@ -341,14 +365,14 @@ package dsmem_ref_pkg;
       bit       any     = 0;
       values.delete();
       foreach (changes[i])
-        if (changes[i].time_ns + CROSSING_CYCLES * clk_ns <= time_ns) begin
+        if (changes[i].settled_ns <= time_ns) begin
           settled = changes[i].value;
           any     = 1;
         end
       if (any || changes.size() == 0 || changes[0].time_ns > time_ns)
         values.push_back(settled);
       foreach (changes[i])
-        if (changes[i].time_ns <= time_ns && time_ns < changes[i].time_ns + CROSSING_CYCLES * clk_ns)
+        if (changes[i].time_ns <= time_ns && time_ns < changes[i].settled_ns)
           values.push_back(changes[i].value);
     endfunction
 
@@ -589,6 +613,8 @@ package dsmem_ref_pkg;
 
     // Everything in flight is lost, and what it wrote is taken from memory later
     function void core_reset(real time_ns);
+      core_fall_ns.push_back(time_ns);
+      core_rise_ns.push_back(NEVER);
       for (int core = 0; core < CORES; core++) begin
         foreach (expected[core][i]) begin
           if (expected[core][i].memory_op)
@@ -608,11 +634,17 @@ package dsmem_ref_pkg;
       bar_phase = '0;
     endfunction
 
+    function void core_reset_release(real rise_ns);
+      if (core_rise_ns.size() > 0)
+        core_rise_ns[core_rise_ns.size() - 1] = rise_ns;
+    endfunction
+
     function void apb_reset(real fall_ns);
       apb_reset_fall_ns = fall_ns;
       apb_reset_rise_ns = NEVER;
       apb_members       = '0;
       apb_valid         = 0;
+      pending_write_ns  = -1.0;
       log_clear_ns      = fall_ns;
       for (int b = 0; b < 24; b++)
         status_clear_ns[b] = fall_ns;
@@ -626,9 +658,13 @@ package dsmem_ref_pkg;
     // Error reporting over APB
     // ----------------------------------------------------------------------
 
-    // Latest time at which an error reported at a time is visible over APB
+    // Latest time at which an error reported at a time is visible over APB. Errors of the first
+    // 64 cycles after rst_n rises are held until the window ends.
     function real deadline(real report_ns);
       real start = report_ns;
+      foreach (core_rise_ns[i])
+        if (report_ns >= core_rise_ns[i] && report_ns < core_rise_ns[i] + ERROR_HOLD_CYCLES * clk_ns)
+          start = core_rise_ns[i] + ERROR_HOLD_CYCLES * clk_ns;
       if (apb_reset_fall_ns >= 0.0 && start < apb_reset_rise_ns + 2.0 * pclk_ns &&
           start + ERROR_PCLK_CYCLES * pclk_ns > apb_reset_fall_ns)
         start = apb_reset_rise_ns + 2.0 * pclk_ns;
@@ -741,26 +777,69 @@ package dsmem_ref_pkg;
       end
     endfunction
 
-    function void check_membership(bit [31:0] observed);
+    // Latest time at which PENDING clears: 13 pclk cycles of rst_n high after the write
+    function real pending_deadline(real write_ns);
+      real start = write_ns;
+      real span  = PENDING_MAX_PCLK * pclk_ns;
+      bit  moved = 1;
+      while (moved) begin
+        moved = 0;
+        foreach (core_fall_ns[i])
+          if (core_fall_ns[i] <= start + span && core_rise_ns[i] > start) begin
+            start = core_rise_ns[i];
+            moved = 1;
+          end
+      end
+      return start + span;
+    endfunction
+
+    // PENDING is certain in the read that directly follows the write, because the copy needs a
+    // round trip through the synchronizers, and while rst_n stays low from the write on
+    function bit pending_certain(real end_ns);
+      if (pending_write_ns < 0.0)
+        return 0;
+      if (end_ns <= pending_write_ns + PENDING_MIN_PCLK * pclk_ns + 1.0)
+        return 1;
+      foreach (core_fall_ns[i])
+        if (core_fall_ns[i] <= pending_write_ns && core_rise_ns[i] >= end_ns)
+          return 1;
+      return 0;
+    endfunction
+
+    function void check_membership(bit [31:0] observed, real start_ns, real end_ns);
+      bit must = pending_certain(end_ns);
+      bit may  = pending_write_ns >= 0.0 && start_ns <= pending_deadline(pending_write_ns);
       if (observed[31] != apb_valid || observed[7:0] != apb_members)
         mismatch($sformatf("MEMBERSHIP %08h, expected VALID %0d and members %02h",
                            observed, apb_valid, apb_members));
+      if (must && !observed[30])
+        mismatch($sformatf("MEMBERSHIP %08h: PENDING clear, written at %0.1f ns", observed,
+                           pending_write_ns));
+      if (observed[30] && !may)
+        mismatch($sformatf("MEMBERSHIP %08h: PENDING still set at %0.1f ns, written at %0.1f ns",
+                           observed, start_ns, pending_write_ns));
+      if (apb_valid && !observed[30])
+        membership_taken(end_ns);
     endfunction
 
     // ----------------------------------------------------------------------
     // Barriers
     // ----------------------------------------------------------------------
 
-    function void barrier_edge(bit [7:0] arrive_valid, bit [31:0] arrive_id, bit open,
+    // Arrivals taken on one edge, with valid and ready high. Non-members lose their mask bits as
+    // soon as the membership no longer holds them.
+    function void barrier_edge(bit [7:0] arrive_taken, bit [31:0] arrive_id, bit open,
                                longint cycle, real time_ns);
       bit [7:0] members;
       bit [7:0] arrivals [BARRIERS];
       members = membership_settled(time_ns);
-      for (int b = 0; b < BARRIERS; b++)
+      for (int b = 0; b < BARRIERS; b++) begin
         arrivals[b] = '0;
+        bar_mask[b] &= members;
+      end
       if (open)
         for (int core = 0; core < CORES; core++)
-          if (arrive_valid[core]) begin
+          if (arrive_taken[core]) begin
             int id = arrive_id[4*core +: 4];
             if (!members[core] || bar_mask[id][core]) begin
               error_event_t event_record;

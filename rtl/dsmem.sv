@@ -35,6 +35,7 @@ module dsmem
   // Barriers
   input  logic [NUM_CORES-1:0]      bar_arrive_valid,
   input  logic [4*NUM_CORES-1:0]    bar_arrive_id,
+  output logic [NUM_CORES-1:0]      bar_arrive_ready,
   output logic [BARRIERS-1:0]       bar_phase,
 
   // Core 0
@@ -342,29 +343,29 @@ module dsmem
 
   logic                 apb_membership_valid;
   logic [NUM_CORES-1:0] apb_membership;
+  logic                 apb_membership_ready;
   logic                 membership_copy_valid;
   logic [NUM_CORES:0]   membership_copy;
   logic                 membership_valid;
   logic [NUM_CORES-1:0] membership;
   logic                 port_open;
 
-  // The APB domain sends its register continuously; the source side is
-  // never busy for long, so its ready output is not needed.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // The APB domain sends its register continuously. Its ready marks the
+  // start and end of each transfer, from which PENDING follows.
   dsmem_cdc_handshake #(
-    .WIDTH               (NUM_CORES + 1)
+    .WIDTH               (NUM_CORES + 1),
+    .RESET_HOLD          (0)
   ) u_membership_cdc (
     .source_clk          (pclk),
     .source_reset_n      (pclk_reset_n),
     .source_valid        (1'b1),
-    .source_ready        (),
+    .source_ready        (apb_membership_ready),
     .source_data         ({apb_membership_valid, apb_membership}),
     .destination_clk     (clk),
     .destination_reset_n (clk_reset_n),
     .destination_valid   (membership_copy_valid),
     .destination_data    (membership_copy)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Only copies with VALID set are taken, so an APB reset leaves the last
   // valid membership in place.
@@ -582,6 +583,7 @@ module dsmem
     .membership       (membership),
     .bar_arrive_valid (bar_arrive_valid),
     .bar_arrive_id    (bar_arrive_id),
+    .bar_arrive_ready (bar_arrive_ready),
     .bar_phase        (bar_phase),
     .error_valid      (barrier_error_valid),
     .error_id         (barrier_error_id)
@@ -602,8 +604,12 @@ module dsmem
     .transfer_data        (error_transfer_data)
   );
 
+  // After a core-domain reset no new record enters for 64 cycles, so that
+  // a request cut off by the reset has left the pclk side before new data
+  // is held.
   dsmem_cdc_handshake #(
-    .WIDTH               (51)
+    .WIDTH               (51),
+    .RESET_HOLD          (64)
   ) u_error_cdc (
     .source_clk          (clk),
     .source_reset_n      (clk_reset_n),
@@ -636,6 +642,7 @@ module dsmem
     .apb_pslverr      (apb_pslverr),
     .membership_valid (apb_membership_valid),
     .membership       (apb_membership),
+    .membership_ready (apb_membership_ready),
     .error_valid      (apb_error_valid),
     .error_data       (apb_error_data)
   );

@@ -25,6 +25,7 @@ module dsmem_apb_regs
   // Membership to the core domain
   output logic                 membership_valid,
   output logic [NUM_CORES-1:0] membership,
+  input  logic                 membership_ready,
 
   // Errors from the core domain
   input  logic                 error_valid,
@@ -58,6 +59,9 @@ module dsmem_apb_regs
   logic [23:0] status_clear;
   logic        log_clear;
   logic        log_take;
+  logic        membership_write;
+  logic        membership_pending;
+  logic        membership_sent;
 
   // ----------------------------------------------------------------------
   // Bus timing
@@ -74,7 +78,7 @@ module dsmem_apb_regs
     read_value = '0;
     case (apb_paddr)
       ADDR_ID:           read_value = ID_VALUE;
-      ADDR_MEMBERSHIP:   read_value = {membership_valid, 23'd0, membership};
+      ADDR_MEMBERSHIP:   read_value = {membership_valid, membership_pending, 22'd0, membership};
       ADDR_ERROR_STATUS: read_value = {8'd0, error_status};
       ADDR_ERROR_LOG:    read_value = {log_valid, 1'b0, log_kind, 1'b0, log_core, log_opcode, 3'd0, log_addr};
       ADDR_CONFIG:       read_value = CONFIG_VALUE;
@@ -104,9 +108,27 @@ module dsmem_apb_regs
     if (!reset_n) begin
       membership_valid <= 1'b0;
       membership       <= '0;
-    end else if (write && (apb_paddr == ADDR_MEMBERSHIP) && apb_pstrb[0]) begin
+    end else if (membership_write) begin
       membership_valid <= 1'b1;
       membership       <= apb_pwdata[NUM_CORES-1:0];
+    end
+  end
+
+  assign membership_write = write && (apb_paddr == ADDR_MEMBERSHIP) && apb_pstrb[0];
+
+  // PENDING: a transfer that starts after the write holds the new value,
+  // and the core domain has taken it when that transfer's acknowledge has
+  // returned. A transfer starting on the writing edge holds the old value.
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      membership_pending <= 1'b0;
+      membership_sent    <= 1'b0;
+    end else if (membership_write) begin
+      membership_pending <= 1'b1;
+      membership_sent    <= 1'b0;
+    end else if (membership_ready) begin
+      membership_pending <= membership_pending & ~membership_sent;
+      membership_sent    <= membership_pending & ~membership_sent;
     end
   end
 

@@ -51,9 +51,7 @@ module dsmem_atomic_alu
         if (g * ATOMIC_LANES + j < LANE_COUNT && group_select[g]) begin
           lane_old[j]     = lane_old[j] | base[32 * (g * ATOMIC_LANES + j) +: 32];
           lane_operand[j] = lane_operand[j] | operand[32 * (g * ATOMIC_LANES + j) +: 32];
-        end
-        if (g * ATOMIC_LANES + j + 1 < LANE_COUNT && group_select[g]) begin
-          lane_compare[j] = lane_compare[j] | operand[32 * (g * ATOMIC_LANES + j + 1) +: 32];
+          lane_compare[j] = lane_compare[j] | operand[32 * ((g * ATOMIC_LANES + j) ^ 1) +: 32];
         end
       end
     end

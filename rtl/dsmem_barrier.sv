@@ -14,6 +14,7 @@ module dsmem_barrier
   // Barrier port
   input  logic [NUM_CORES-1:0]                   bar_arrive_valid,
   input  logic [NUM_CORES-1:0][BARRIER_BITS-1:0] bar_arrive_id,
+  output logic [NUM_CORES-1:0]                   bar_arrive_ready,
   output logic [BARRIERS-1:0]                    bar_phase,
 
   // Errors to the error log
@@ -28,6 +29,9 @@ module dsmem_barrier
   logic [BARRIERS-1:0]                    complete;
   logic [BARRIERS-1:0]                    phase;
   logic                                   members_present;
+
+  // Arrivals wait while the port is closed, as requests do
+  assign bar_arrive_ready = {NUM_CORES{port_open}};
 
   // Input register
   always_ff @(posedge clk) begin
@@ -64,8 +68,10 @@ module dsmem_barrier
       mask  <= '0;
       phase <= '0;
     end else begin
+      // Bits of cores outside the membership are dropped, so that an
+      // arrival made before a removal never counts after the core returns.
       for (int b = 0; b < BARRIERS; b++) begin
-        mask[b] <= complete[b] ? '0 : mask_set[b];
+        mask[b] <= complete[b] ? '0 : (mask_set[b] & membership);
       end
       phase <= phase ^ complete;
     end

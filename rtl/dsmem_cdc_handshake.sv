@@ -4,7 +4,8 @@
 // ----------------------------------------------------------------------
 
 module dsmem_cdc_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH      = 1,
+  parameter int RESET_HOLD = 0
 ) (
   // Source domain
   input  logic             source_clk,
@@ -41,7 +42,28 @@ module dsmem_cdc_handshake #(
   );
 
   // Idle once the previous transfer has finished both phases
-  assign source_ready = ~request & ~acknowledge_sync;
+  // A reset of the source side alone can cut off a request that the
+  // destination is still capturing. New data waits RESET_HOLD cycles, long
+  // enough for the destination to see the request low.
+  logic hold_done;
+
+  if (RESET_HOLD > 0) begin : g_hold
+    logic [$clog2(RESET_HOLD+1)-1:0] hold_count;
+
+    always_ff @(posedge source_clk) begin
+      if (!source_reset_n) begin
+        hold_count <= ($clog2(RESET_HOLD+1))'(RESET_HOLD);
+      end else if (hold_count != '0) begin
+        hold_count <= hold_count - 1'b1;
+      end
+    end
+
+    assign hold_done = hold_count == '0;
+  end else begin : g_no_hold
+    assign hold_done = 1'b1;
+  end
+
+  assign source_ready = ~request & ~acknowledge_sync & hold_done;
 
   always_ff @(posedge source_clk) begin
     if (!source_reset_n) begin
@@ -93,5 +115,14 @@ module dsmem_cdc_handshake #(
       end
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // New data is held only while the destination sees no request, so that
+  // no capture can be under way
+  assert property (@(posedge source_clk) disable iff (!source_reset_n)
+    (source_valid && source_ready) |-> !request_sync);
 
 endmodule

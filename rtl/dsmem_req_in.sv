@@ -85,7 +85,7 @@ module dsmem_req_in
 
   assign lane_partial    = |(lane_any & ~lane_all);
   assign mask_empty      = ~|lane_any;
-  assign cas_mask_bad    = (req_opcode == OP_CAS) & (lane_any[1] | lane_any[3]);
+  assign cas_mask_bad    = (req_opcode == OP_CAS) & ((lane_any[0] & lane_any[1]) | (lane_any[2] & lane_any[3]));
   assign atomic_mask_bad = is_atomic(req_opcode) & (lane_partial | mask_empty | cas_mask_bad);
   assign req_target      = req_addr[ADDR_BITS-1 -: CORE_BITS];
   assign member_bad      = ~membership[CORE_ID] | ~membership[req_target];

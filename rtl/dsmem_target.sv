@@ -448,18 +448,42 @@ module dsmem_target
 
   // The slot of the next atomic at the ALU is kept one-hot in a register,
   // so that the old-word select starts from a flop and not from a chain of
-  // two pointer selects.
-  assign operand_head_next = (alu_fire && alu_last) ? next_operand(operand_head) : operand_head;
+  // two pointer selects. Its candidates come from registers, and the ALU
+  // fire and the issue, which wait for the memory's ready inputs, only
+  // choose between them at the end.
+  operand_select_t  operand_after_head;
+  logic             alu_advance;
+  logic [SLOTS-1:0] head_slot_select;
+  logic [SLOTS-1:0] after_slot_select;
+  logic             tail_at_head;
+  logic             tail_after_head;
+
+  assign operand_after_head = next_operand(operand_head);
+  assign alu_advance        = alu_fire && alu_last;
+  assign operand_head_next  = alu_advance ? operand_after_head : operand_head;
+  assign tail_at_head       = operand_tail == operand_head;
+  assign tail_after_head    = operand_tail == operand_after_head;
 
   always_comb begin
-    alu_slot_select_next = '0;
+    head_slot_select  = '0;
+    after_slot_select = '0;
     for (int i = 0; i < OPERANDS; i++) begin
-      if (operand_head_next[i] && operand_valid[i]) begin
-        alu_slot_select_next = SLOTS'(1) << operand_slot[i];
+      if (operand_head[i] && operand_valid[i]) begin
+        head_slot_select = SLOTS'(1) << operand_slot[i];
+      end
+      if (operand_after_head[i] && operand_valid[i]) begin
+        after_slot_select = SLOTS'(1) << operand_slot[i];
       end
     end
-    if (issue_atomic && operand_tail == operand_head_next) begin
+  end
+
+  always_comb begin
+    if (issue_atomic && (alu_advance ? tail_after_head : tail_at_head)) begin
       alu_slot_select_next = SLOTS'(1) << slot_tail;
+    end else if (alu_advance) begin
+      alu_slot_select_next = after_slot_select;
+    end else begin
+      alu_slot_select_next = head_slot_select;
     end
   end
 

@@ -38,7 +38,7 @@ Status  Stored when
 0       FENCE, or a known opcode that passes the membership and mask checks
 1       Known opcode other than FENCE, and the core or the target is not a member
 2       Unknown opcode, or an atomic with a partial lane, an empty mask, or a CAS
-        with a bit of mask [7:4] or [15:12] set, both cores being members
+        that selects both lanes of a pair, both cores being members
 ======  ===========================================================================
 
 1.3 Allocation and fence hold

@@ -84,15 +84,17 @@ output one cycle.
 2. Barrier unit
 ===============
 
-``dsmem_barrier`` implements the Interface specification, section 7. ``bar_arrive_valid`` and
-``bar_arrive_id`` are registered on the way in, with the valid bits ANDed with ``port_open``,
-so arrivals are ignored while the port is closed.
+``dsmem_barrier`` implements the Interface specification, section 7. ``bar_arrive_ready`` is
+``port_open`` on all eight bits, so a core holds its arrival while the port is closed.
+``bar_arrive_valid`` and ``bar_arrive_id`` are registered on the way in, with the valid bits
+ANDed with ``port_open``, so only an arrival that meets a high ready is taken.
 
 In the next cycle the arrivals of members set their bits in the arrival masks of their
 barriers, all eight together. A barrier completes when the membership is not empty and the
 updated mask covers every member. Completion is evaluated in every cycle, so a change of
 membership alone can complete a barrier. On completion the phase bit toggles and the mask
-clears on the same edge. ``bar_phase`` is the phase register ANDed with ``port_open``, and it
+clears on the same edge. Otherwise the mask keeps only the bits of members, so the bits of a
+removed core clear on the edge after the new membership is taken. ``bar_phase`` is the phase register ANDed with ``port_open``, and it
 changes on the first edge after the edge that samples the completing arrival.
 
 An arrival from a core that is not a member, or from a core whose bit is already set, changes no
@@ -142,7 +144,9 @@ The registers hold the state below.
 ================  =====  =========================================================
 Register          Flops  Behaviour
 ================  =====  =========================================================
-MEMBERSHIP        9      MEMBERS and VALID, set by a write with ``apb_pstrb[0]``
+MEMBERSHIP        11     MEMBERS and VALID, set by a write with ``apb_pstrb[0]``.
+                         PENDING and a sent flag follow the membership transfers
+                         (section 5.2)
 ERROR_STATUS      24     Set from each error transfer, cleared by a write of 1 per
                          byte strobe. A set and a clear of one bit on one edge set it.
 ERROR_LOG         27     Takes the record of a transfer while VALID is clear, or on
@@ -176,6 +180,15 @@ was seen in simulation in about one source reset in three during traffic. The de
 the word only while it sees the request, and the request is reset, so a word that was never
 loaded never reaches the destination.
 
+Because the reset also clears the synchronized acknowledge, the source could load a new word
+straight after its reset while the destination still captures the old one. The parameter
+``RESET_HOLD`` keeps the source from loading for that many of its cycles after a reset. The
+error crossing uses 64 ``clk`` cycles, more than three ``pclk`` periods, by which time the
+destination has seen the request fall. The membership crossing needs no hold, because its
+destination captures within three ``clk`` cycles, long before the ``pclk`` side leaves its own
+reset. An assertion checks that a word is loaded only while the destination's synchronized
+request is low.
+
 5.2 Membership
 --------------
 
@@ -183,6 +196,12 @@ loaded never reaches the destination.
 continuously. The core-domain copy in ``dsmem`` takes a transferred word only when its VALID bit
 is set, and it is cleared only by the core-domain reset. ``port_open`` is the core-domain reset
 synchronizer output ANDed with the VALID bit of the copy.
+
+PENDING is set by the write. The first transfer loaded after the write carries the new word,
+and a flag marks it. When the source is ready again, that transfer's acknowledge has come
+back, which is after the capture in the core domain, and PENDING clears. While ``rst_n`` is
+low the core side holds its synchronized request low, so no acknowledge returns and PENDING
+stays set.
 
 A transfer cycle takes six ``pclk`` cycles, and a word reaches the copy five ``clk`` cycles
 after its load. A write that completes just after a load is therefore applied at most about 65
@@ -247,7 +266,9 @@ APB registers       No effect, accesses go on             Cleared, and ``apb_pre
                                                           at once and for two edges after
                                                           the release
 Crossings           Core side restarts, and a word in     APB side restarts, and a word in
-                    flight may be captured twice          flight may be captured twice
+                    flight may be captured twice. The     flight may be captured twice
+                    error crossing loads no word for
+                    64 cycles
 ==================  ====================================  ====================================
 
 7. Top level

@@ -46,8 +46,9 @@ waits and no read FIFO is needed.
 
 An atomic issues one read of its word. Once the data has landed, the ALU takes the atomic in
 passes of ``ATOMIC_LANES`` lanes. Lane k belongs to group k / ``ATOMIC_LANES``, and each pass
-takes the lowest group that still has lanes to act on. A CAS acts on lanes 0 and 2 and reads its
-compare value from lanes 1 and 3 of the operand.
+takes the lowest group that still has lanes to act on. A CAS acts on at most one lane of each pair
+(lanes 0 and 1, lanes 2 and 3) and reads its compare value from the other lane of the pair in
+the operand.
 
 The first pass takes the old word from the slot, or from the write data register when the atomic
 is forwarded (section 3). It writes the old value of each lane acted on, zero elsewhere, back
