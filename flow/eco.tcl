@@ -13,8 +13,11 @@ foreach part {padding reports} {
 # ----------------------------------------------------------------------
 
 set trunk_layers         M6-M7
+# The sign-off extracts its own parasitics and takes its own reference
+# register for the port budgets, so hold is repaired up to a margin beyond
+# the 3 ps by which the two differed at the fast corner in run r05
 set eco_setup_margin     2
-set eco_hold_margin      2
+set eco_hold_margin      10
 set eco_end_iterations   64
 set eco_rules            [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 
@@ -51,7 +54,7 @@ proc eco_misses {prefix} {
     flow_figure ${prefix}_setup_tns_${scene}_ns [format %.3f [expr {[total_negative_slack -max -scene $scene] * 1e-3}]]
     flow_figure ${prefix}_hold_wns_${scene}_ns  [format %.3f [expr {min(0.0, $hold) * 1e-3}]]
     flow_figure ${prefix}_hold_tns_${scene}_ns  [format %.3f [expr {[total_negative_slack -min -scene $scene] * 1e-3}]]
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < $::eco_hold_margin} {
       set misses 1
     }
   }
@@ -101,7 +104,7 @@ proc eco_round {} {
     if {[worst_slack -max -scene $scene] < 0} {
       set setup 1
     }
-    if {[worst_slack -min -scene $scene] < 0} {
+    if {[worst_slack -min -scene $scene] < $::eco_hold_margin} {
       set hold 1
     }
   }
