@@ -78,3 +78,29 @@ reason = "scan flops are swapped and the chains stitched in layout; the RTL ties
 what   = "unread_input"
 names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "no register has a writable field in bits 30 to 24; APB keeps the full 32-bit write bus"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "preset_n"]
+reason = "asynchronous resets: they assert at once and are released through the two-flop reset synchronizer of their domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_error_cdc.request", "u_error_cdc.u_request_sync.data_out", "u_membership_cdc.request", "u_membership_cdc.u_request_sync.data_out"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_membership_cdc.held_data", "u_error_cdc.held_data"]
+reason = "held words: stable from the load until the acknowledge has fallen, and taken by the destination only in the first cycle in which it sees the synchronized request"
+
+# The last flop of the pclk chain depends on the stitching order
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.apb_prdata[27]"]
+to     = ["scan_out"]
+reason = "end of the pclk scan chain: in functional mode the scan outputs carry no data and nothing samples them, and their budget against clk only keeps the chain end timed; in shift mode both clocks share the tester's edge"
