@@ -435,7 +435,8 @@ Die                                3:2, the core 1.08 um inside                 
 The die area is 60,844 um2. The RTL and this outline were frozen at commit 2aede16, and the
 floorplan settings hold the outline as fixed numbers from then on. An RTL change after the
 freeze needs a reason from a report, a review or a failing test, recorded in the run log or the
-design review.
+design review. The changes since then are at commit fc18cf9: findings R13 to R18 of the design
+review, and the ALU slot select of the target unit, for the placed WNS of run r03 (run r05).
 
 The slices are then 75.5 um wide and the pin pitch on the north and south edges about 122 nm,
 so the pin sites per slice rise by a third over section 6.3. The crossbar cuts of section 6.4
@@ -482,7 +483,8 @@ Total                                                      320
 Run r04 built the trunk with a repeater every 82 um and a buffer at each tap ahead of the tree
 builder's own root buffer, and its latest register was reached at 357.6 ps. Both cost more
 buffer delay than they saved in wire. Without the tap buffers and with one trunk repeater, the
-estimated latest arrival after the clock tree fell from 362.5 to 335.6 ps in run r05.
+estimated latest arrival after the clock tree fell from 362.5 to 335.6 ps in run r05, and the
+routed block's own check gave 329.5 ps with 51.4 ps of skew.
 
 The target is at most 350 ps, which leaves about 30 ps. The far north-east slices set the
 figure. Skew is held within 80 ps, shared out as 15 ps between taps, which the H-tree balances
@@ -507,8 +509,11 @@ it.
 8.2 Power estimate
 ------------------
 
-The power below is an estimate for the grid. It is replaced by the power from the activity of
-the testbench's workload run once the netlist exists.
+The power below is the estimate for which the grid was drawn. The sign-off's power analysis of
+run r05, with the activity of the testbench's workload on the routed netlist, gave 201 mW:
+40 mW in the logic and its flops, 29 mW in the clock buffers and gates, and 132 mW in the
+register files as the sign-off models them from their Liberty views and the macro power of the
+limits. The register-file figure is therefore an estimate.
 
 ==============================  =========  ===================================================
 Part                            Power      Basis
@@ -549,6 +554,9 @@ Macro stacks                       5.3 mV    3.2 mA per 32x46 macro over 12 stri
 M8 from a macro to the M9 straps   2.4 mV    Up to 12 um on each side, 1.5 ohm/um
 Macro path                         8.2 mV    4.4 mV left, with the M8 and M9 share
 =================================  ========  ===============================================
+
+The M9 pitch stays at 24 um. The sign-off's IR-drop analysis had not finished in run r05, so
+the pitch rests on the budget below and is still to be confirmed by the analysis.
 
 The standard-cell path near the crossbar multiplexers is the tighter one. Its rail share grows
 with the square of the M9 pitch, so a pitch of 20 um lowers it to 4.3 mV and is the first
