@@ -510,10 +510,10 @@ it.
 ------------------
 
 The power below is the estimate for which the grid was drawn. The sign-off's power analysis of
-run r05, with the activity of the testbench's workload on the routed netlist, gave 201 mW:
-40 mW in the logic and its flops, 29 mW in the clock buffers and gates, and 132 mW in the
-register files as the sign-off models them from their Liberty views and the macro power of the
-limits. The register-file figure is therefore an estimate.
+run r05, with the activity of the testbench's workload on the routed netlist, gave 264.9 mW:
+40 mW in the logic and its flops, 29 mW in the clock buffers and gates, 132 mW in the register
+files' Liberty views and the 64 mW of register-file power that the limits add. The register-file
+figures are estimates.
 
 ==============================  =========  ===================================================
 Part                            Power      Basis
@@ -555,8 +555,12 @@ M8 from a macro to the M9 straps   2.4 mV    Up to 12 um on each side, 1.5 ohm/u
 Macro path                         8.2 mV    4.4 mV left, with the M8 and M9 share
 =================================  ========  ===============================================
 
-The M9 pitch stays at 24 um. The sign-off's IR-drop analysis had not finished in run r05, so
-the pitch rests on the budget below and is still to be confirmed by the analysis.
+The sign-off's static analysis of the layout of run r05 found a worst drop of 39 mV (5.57%) on
+VDD, at a clock leaf buffer near the north-east corner, and 32 mV (4.57%) on VSS, at a request
+table macro on the south edge, against 12.6 mV. The power is 2.2 times the estimate of
+section 8.2, and the drop is nearly three times the budget, so the M9 pitch of 24 um is not enough. A
+pitch within the 20 to 30 um range cannot cut the rail share to a third on its own, so the next
+grid also needs more rail stacks between the straps. The pitch is not yet set from the analysis.
 
 The standard-cell path near the crossbar multiplexers is the tighter one. Its rail share grows
 with the square of the M9 pitch, so a pitch of 20 um lowers it to 4.3 mV and is the first

@@ -138,7 +138,9 @@ electrical     FAIL        13 of 14, stale pending row only; no slew, capacitanc
 parasitics     FAIL        3 of 4, stale pending row only
 corners        FAIL        11 of 12, stale pending row only
 slack          OPEN        37 of 39: hold at FF misses by 1.1 ps in both modes
-power          FAIL        4 of 5, stale pending row only
+power          FAIL        4 of 5, stale pending row only; 264.9 mW
+ir             FAIL        not reached in the whole run; alone on the same layout, 5.57% on
+                           VDD and 4.57% on VSS against 2%
 antenna        N/A         the kit has no antenna rules
 =============  ==========  ============================================================
 
@@ -166,25 +168,43 @@ A run of the crossings group alone on the same layout then passed 6 of its 7 ite
 the stale pending row, with the scan-chain end listed as not verified.
 
 The power group's analysis, with the activity of the workload run on the routed netlist, gave
-201 mW: 40 mW in the logic and its flops, 29 mW in the clock buffers and gates, and 132 mW in
-the register files as the sign-off models them. It names the register-file power and the
-delay-free activity as the limits of the estimate.
+264.9 mW: 40 mW in the logic and its flops, 29 mW in the clock buffers and gates, 132 mW in the
+register files' Liberty views and 64 mW of register-file power from the limits. It names the
+register-file power and the delay-free activity as the limits of the estimate.
+
+The IR-drop group had not started in the whole run, so the power and IR-drop groups were run
+alone on the same layout (``--only power,ir``). The drop fails, as listed below.
+
+======  ==========  ========  ===============================================================
+Net     Worst drop  Limit     Place
+======  ==========  ========  ===============================================================
+VDD     5.57%       2%        39 mV at ``clkbuf_leaf_20_clock_trunk_h_en_en_tap_net``
+                              (241.3 um, 189.3 um), near the north-east corner
+VSS     4.57%       2%        32 mV at ``u_core[6].u_reqtab.u_table.u_macro`` on the south
+                              edge
+======  ==========  ========  ===============================================================
+
+The power is 2.2 times the 119 mW for which the grid of the specification (section 8) was
+drawn, and the drop is nearly three times the budget. The M9 pitch of 24 um and two rail stacks
+under each strap are not enough.
 
 6. What was not finished
 ========================
 
 The sign-off had not finished when the session ended, about four hours after it started. The
 timing groups had spent about 13 minutes a corner on one thread each, and the constraint audit
-of the shift mode took an hour. The groups below had not given a verdict, and each stands in
-``signoff/pending`` as not judged: routing, ir, clocks, sdc, constrained, exceptions, levels,
-goals, faults and record. The early sign-off of the placed DEF passed its constraint groups
-(sdc 21 of 21, constrained 19 of 19) on the same constraints. The own checks of section 4
-cover the insertion delay, the skew and the requirement 8 rules in their place.
+of the shift mode took an hour. The groups below had not given a verdict: routing, ir, clocks,
+sdc, constrained, exceptions, levels, goals, faults and record. The IR drop was then judged in
+a run of its own (section 5) and stands in ``signoff/pending`` with its figures; the others
+stand there as not judged. The early sign-off of the placed DEF passed its constraint groups
+(sdc 21 of 21, constrained 19 of 19) on the same constraints. The own checks of section 4 cover
+the insertion delay, the skew and the requirement 8 rules in their place.
 
 7. Next steps
 =============
 
 - Run the whole sign-off on the layout of the committed flow, with the hold margin of run r06,
   and let it finish: it needs about four hours at ``-j 4`` on this machine.
-- Judge the static IR drop and confirm the M9 pitch of 24 um.
+- Make the power grid denser until the static IR drop is within 2%: more rail stacks between
+  the M9 straps, and a smaller pitch within the 20 to 30 um that the midline tracks allow.
 - Remove the rows of ``signoff/pending`` under which nothing fails any more.
