@@ -22,22 +22,22 @@ period of ``clk``.
 
 The clock and reset inputs are listed below.
 
-=============  =========  ============================================================
-Port           Direction  Description
-=============  =========  ============================================================
-``clk``        in         Core clock, 1.0 GHz. Every port except APB is sampled on its
-                          rising edge.
-``rst_n``      in         Core-domain reset, active low. Asserts asynchronously and is
-                          released internally after two ``clk`` edges.
-``pclk``       in         APB clock, 100 MHz, asynchronous to ``clk``.
-``preset_n``   in         APB-domain reset, active low. Asserts asynchronously and is
-                          released internally after two ``pclk`` edges.
-``scan_en``    in         Scan shift enable. Held at 0 in functional operation.
-``test_mode``  in         Holds the reset synchronizers released during test. Held at 0
-                          in functional operation.
-``scan_in``    in [43:0]  Scan chain inputs.
-``scan_out``   out [43:0] Scan chain outputs. Driven low until the chains are stitched.
-=============  =========  ============================================================
+=============  ==========  ============================================================
+Port           Direction   Description
+=============  ==========  ============================================================
+``clk``        in          Core clock, 1.0 GHz. Every port except APB is sampled on its
+                           rising edge.
+``rst_n``      in          Core-domain reset, active low. Asserts asynchronously and is
+                           released internally after two ``clk`` edges.
+``pclk``       in          APB clock, 100 MHz, asynchronous to ``clk``.
+``preset_n``   in          APB-domain reset, active low. Asserts asynchronously and is
+                           released internally after two ``pclk`` edges.
+``scan_en``    in          Scan shift enable. Held at 0 in functional operation.
+``test_mode``  in          Holds the reset synchronizers released during test. Held at 0
+                           in functional operation.
+``scan_in``    in [43:0]   Scan chain inputs.
+``scan_out``   out [43:0]  Scan chain outputs. Driven low until the chains are stitched.
+=============  ==========  ============================================================
 
 3. Request port
 ===============

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r03: first placement and global-route trial
-==========================================
+===========================================
 
 1. Result
 =========
