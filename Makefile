@@ -178,6 +178,21 @@ final: eco
 	@$(call check_stage,final,$(SHIFT_SDC),1)
 
 # ----------------------------------------------------------------------
+# Static IR drop estimate of the placed block, for the grid's settings
+# ----------------------------------------------------------------------
+
+# PROBE_SETTINGS takes Tcl lines that change flow/settings.tcl for a trial
+IR_PROBE_DIR   ?= $(BUILD)/ir_probe
+IR_PROBE_INPUT ?= $(BUILD)/place/$(DESIGN).odb
+PROBE_SETTINGS ?=
+
+.PHONY: ir_probe
+ir_probe:
+	env $(FLOW_ENV) STAGE=ir_probe STAGE_DIR=$(IR_PROBE_DIR) STAGE_INPUT=$(IR_PROBE_INPUT) \
+	  PROBE_SETTINGS='$(PROBE_SETTINGS)' $(PNR_COMMAND) scripts/ir_probe.tcl > $(IR_PROBE_DIR).log 2>&1
+	python3 scripts/ir_map.py $(IR_PROBE_DIR)
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 

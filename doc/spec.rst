@@ -408,9 +408,11 @@ Horizontal,           M5 (48 nm), M7 (64 nm)  228.7 um  4,764 + 2,858 = 7,622   
 mid-height
 ====================  ======================  ========  ======================  ========
 
-At the vertical cut the crossbars take about half of M4 and M6. Under each of the twenty or so
-M9 straps the rail stacks take about one M4 and one M6 track in ten, so the east-west buses pass
-each strap on about 4,550 tracks, a share of about 54%. M2 and M3 are left to local wiring.
+At the vertical cut the crossbars take about half of M4 and M6. The rail stacks of section 8.1
+stand every 2 um along the die, each on the M4 track over its rail and on an M6 track beside it,
+so about one M4 track in six and one M6 track in four is broken every few microns. Long
+east-west buses keep to the other tracks, and the global route places them there. M2 and M3 are
+left to local wiring.
 A global-route trial before RTL freeze reports the overflow and congestion at both midlines,
 and the outline changes only through the utilization and the aspect.
 
@@ -500,11 +502,12 @@ port registers also by sign-off.
 
 The standard-cell rails are M1 and M2 followpins of 18 nm. Power is carried on M8 (horizontal)
 and M9 (vertical) straps only, and the block's supply pins are its M9 straps. An M8 strap of the
-rail's net lies over each rail, and the M9 straps of each net cross them at a pitch of 24 um.
-Via stacks rise from every rail to its M8 strap in two columns under each M9 strap of its net,
-and from the M4 supply stripes of the macros in two columns per net. Every stack stands on an
-M7 track and lands on an M6 track that are not reserved, with a short jog on M3 or M5 to reach
-it.
+rail's net lies over each rail, and the M9 straps of each net cross them at a pitch of 20 um.
+Via stacks rise from every rail to its M8 strap in two columns under each M9 strap of its net
+and in columns every 4 um between the straps, the VSS columns 2 um from the VDD columns. Each M4
+supply stripe of a macro gets 16 columns of stacks, the two nets alternating. Every stack stands
+on an M7 track and lands on an M6 track that are not reserved, with a short jog on M3 or M5 to
+reach it.
 
 8.2 Power estimate
 ------------------
@@ -530,43 +533,74 @@ Total                           119 mW     189 mA at 0.63 V
 8.3 IR-drop budget
 ------------------
 
-The static IR drop must stay within 2% per rail, 12.6 mV of the 0.63 V slow-corner supply on VDD
-and on VSS each. The limit is this block's share. The cluster's grid above the M9 pins has its
-own, because the drops of the two levels add. The budget of the two current paths is derived
-below for a VDD rail, and VSS is its mirror.
+The static IR drop must stay within 2% per rail, 14 mV of the 0.7 V typical supply at which the
+sign-off analyses power and drop, on VDD and on VSS each. The limit is this block's share. The
+cluster's grid above the M9 pins has its own, because the drops of the two levels add. The
+analysis adds 3 mW per 64x64 and 2 mW per 32x46 register file to the simulated power. The two
+current paths are derived below for a VDD rail, and VSS is its mirror.
 
-The standard cells draw 87 mA over 30,100 um2, 2.9 uA/um2 on average. Near the crossbar
-multiplexers twice that is assumed, which is 3.1 uA per um of rail, since each rail feeds 0.54 um
-of rows. The M1 and M2 rails together have 28 ohm/um, and they are tapped every 24 um.
+The standard cells draw 99 mA (69 mW in run r05) over about 55,000 um2 of rows, 1.8 uA/um2 on
+average. Near the target units' flops and the clock leaf buffers three times that is assumed,
+which is 2.9 uA per um of rail, since each rail feeds 0.54 um of rows. The M1 and M2 rails
+together have 28 ohm/um. A 64x64 register file draws 12 mA (5.5 mW from its Liberty view and
+the 3 mW of the limits) through 19 supply stripes of each net.
 
-=================================  ========  ===============================================
-Share                              Drop      Basis
-=================================  ========  ===============================================
-Rail between two stacks            6.3 mV    j r L^2 / 8 = 3.1 uA/um x 28 ohm/um x
-                                             (24 um)^2 / 8
-Rail stacks                        2.8 mV    75 uA per rail and strap, two stacks of about
-                                             74 ohm (single cuts, V2 to V7)
-M8 and M9 straps                   0.5 mV    Many cuts from M8 to M9, M9 straps are the pins
-Standard-cell path                 9.6 mV    3.0 mV left
-Macro stacks                       5.3 mV    3.2 mA per 32x46 macro over 12 stripes, two
-                                             stacks of about 40 ohm (V4 to V7) per stripe
-                                             (a 64x64 macro gives 5.0 mV over 19 stripes)
-M8 from a macro to the M9 straps   2.4 mV    Up to 12 um on each side, 1.5 ohm/um
-Macro path                         8.2 mV    4.4 mV left, with the M8 and M9 share
-=================================  ========  ===============================================
+=================================  =========  =========  ========================================
+Share                              Pitch      Stacks     Basis
+                                   24 um,     every
+                                   2 columns  4 um
+=================================  =========  =========  ========================================
+Rail between two stacks            5.8 mV     0.2 mV     j r L^2 / 8 = 2.9 uA/um x 28 ohm/um
+                                                         x L^2 / 8
+Rail stacks                        2.6 mV     0.9 mV     A column's share of the rail current
+                                                         through one stack of about 74 ohm
+                                                         (V2 to V7)
+M8 to the M9 straps                0.3 mV     0.2 mV     1.5 ohm/um, half the M9 pitch
+Standard-cell path                 8.7 mV     1.3 mV
+Macro stacks                       12.6 mV    3.2 mV     12 mA over 19 stripes, 2 or 8 stacks of
+                                                         about 40 ohm (V4 to V7) per stripe
+M8 from a macro to the M9 straps   2.1 mV     1.7 mV     0.12 mA on each of 52 straps, up to
+                                                         12 um or 10 um, 1.5 ohm/um
+Macro path                         14.7 mV    4.9 mV
+=================================  =========  =========  ========================================
 
-The sign-off's static analysis of the layout of run r05 found a worst drop of 39 mV (5.57%) on
-VDD, at a clock leaf buffer near the north-east corner, and 32 mV (4.57%) on VSS, at a request
-table macro on the south edge, against 12.6 mV. The power is 2.2 times the estimate of
-section 8.2, and the drop is nearly three times the budget, so the M9 pitch of 24 um is not enough. A
-pitch within the 20 to 30 um range cannot cut the rail share to a third on its own, so the next
-grid also needs more rail stacks between the straps. The pitch is not yet set from the analysis.
+The sign-off analysis of run r05, on the first grid, found 39 mV (5.57%) on VDD at a clock leaf
+buffer near the north-east corner and 32 mV (4.57%) on VSS at a request table macro, which is
+4.5 times the derived standard-cell path and 2.2 times the derived macro path. The layer values of
+the derivation are therefore optimistic, and the grid was set with the margin that those ratios
+ask for: 5.9 mV and 10.8 mV for the two paths after scaling.
 
-The standard-cell path near the crossbar multiplexers is the tighter one. Its rail share grows
-with the square of the M9 pitch, so a pitch of 20 um lowers it to 4.3 mV and is the first
-remedy if the IR analysis exceeds the limit. The M9 pitch stays between 20 and 30 um, because
-each strap's rail stacks cut into M4 and M6 at the vertical midline (section 6.4). The IR
-analysis adds 3 mW per 64x64 and 2 mW per 32x46 register file to the simulated power.
+The grid's settings were compared with ``make ir_probe``, a static analysis of the placed
+database by the router's power-grid solver, with every M9 pin fed along its length, an activity
+of 0.1 and the slow corner's power (454 mW). Its resistances differ from the sign-off's, so only
+its ratios are used. The trials below ran on one placed database of run r07 with the first grid,
+rebuilt for each row, and the last row is the placed database of the grid that was chosen.
+
+=====  ========  ===========  =======  ==============  ==============  ============  ===========
+Row    M9        Stacks       Macro    Worst cell pin  Mean drop       Worst macro   Rail stacks
+       pitch     between      columns  VDD / VSS       VDD / VSS       pin           of VDD
+                 straps                (mV)            (mV)            VDD / VSS
+=====  ========  ===========  =======  ==============  ==============  ============  ===========
+A      24 um     none         4        908 / 359       13.7 / 12.1     24 / 24       8,964
+B      24 um     every 6 um   4        130 / 112       3.1 / 2.7       24 / 25       20,330
+C      24 um     every 6 um   8        130 / 112       3.1 / 2.7       14 / 16       20,330
+E      20 um     every 6 um   8        123 / 111       2.9 / 2.7       14 / 14       21,320
+D      20 um     every 4 um   8        100 / 91        2.0 / 2.0       14 / 14       29,808
+F      20 um     every 3 um   8        87 / 79         1.6 / 1.5       14 / 14       37,530
+H      20 um     every 4 um   16       100 / 91        2.0 / 2.0       9.0 / 9.3     29,808
+I      20 um     every 4 um   24       100 / 91        2.0 / 2.0       7.5 / 8.0     29,808
+r07    20 um     every 4 um   16       113 / 130       2.2 / 2.2       9.2 / 9.5     29,808
+=====  ========  ===========  =======  ==============  ==============  ============  ===========
+
+Row A is the first grid. Its worst cell pins lie on rail pieces between the macros that are fed
+from one column, and its worst macro pins agree with the sign-off's 32 mV within 10% once the
+limits' macro power is added. Stacks between the straps cut the worst cell drop sevenfold, and
+more macro columns cut the macro drop nearly in proportion. The M9 pitch moves both little once
+the rails are tapped between the straps, so it is set at 20 um, the low end of its range, where
+the straps cost no signal track. Stacks every 4 um and 16 macro columns were chosen over
+every 3 um and 24 columns, which break more M4 to M7 tracks for a gain below 15%. Scaled by the
+ratios of run r05, the chosen grid gives about 6 mV on the standard-cell path and 11 mV on the
+macro path, so the macro path has the least margin.
 
 9. Manufacturability rules
 ==========================

@@ -169,6 +169,29 @@ proc grid_stack {swire base x y landing} {
   }
 }
 
+# Columns between the straps, every grid_rail_stack_step, VSS half a step
+# after VDD so that the two nets never share an M7 track. A column that
+# falls next to a strap column of the net is left out.
+proc grid_rail_columns {net_name free_m7 strap_columns} {
+  if {$::grid_rail_stack_step <= 0} {
+    return $strap_columns
+  }
+  set core  [[flow_block] getCoreArea]
+  set step  [flow_dbu $::grid_rail_stack_step]
+  set phase [flow_dbu [expr {$::grid_m9_offset + ($net_name eq "VSS" ? $::grid_rail_stack_step / 2.0 : 0.0)}]]
+  set near  [expr {$step / 3}]
+  set columns $strap_columns
+  for {set x [expr {[$core xMin] + $phase % $step}]} {$x < [$core xMax]} {incr x $step} {
+    set track [grid_nearest $free_m7 $x]
+    set strap [grid_nearest $strap_columns $track]
+    if {$strap ne "" && abs($strap - $track) < $near} {
+      continue
+    }
+    lappend columns $track
+  }
+  return [lsort -integer -unique $columns]
+}
+
 proc grid_add_stacks {} {
   set block   [flow_block]
   set free_m6 [grid_free_tracks M6]
@@ -182,33 +205,29 @@ proc grid_add_stacks {} {
     set rails    [lsort -integer -index 1 [grid_shapes $net M2]]
     set straps   [lsort -integer -index 0 [grid_shapes $net M9]]
 
-    # Rails, in columns under the M9 straps of their net; a rail piece
-    # between macros that crosses no strap gets a stack at its middle
+    # Rails, in columns under the M9 straps of their net and in columns
+    # between them; a rail piece between macros that crosses no column
+    # gets a stack at its middle
     set columns {}
     foreach strap $straps {
       lassign $strap sx0 sy0 sx1 sy1
-      lappend columns [grid_columns $free_m7 [expr {$sx0 + $edge}] [expr {$sx1 - $edge}] $::grid_stack_columns]
+      lappend columns {*}[grid_columns $free_m7 [expr {$sx0 + $edge}] [expr {$sx1 - $edge}] $::grid_stack_columns]
     }
+    set columns [grid_rail_columns $net_name $free_m7 [lsort -integer -unique $columns]]
     set rail_stacks 0
-    set rail_index  0
     foreach rail $rails {
       lassign $rail rx0 ry0 rx1 ry1
       set y       [expr {($ry0 + $ry1) / 2}]
       set landing [grid_nearest $landings $y]
       set placed  0
       if {abs($landing - $y) > [flow_dbu 0.2]} {
-        incr rail_index
         continue
       }
-      for {set strap_index 0} {$strap_index < [llength $straps]} {incr strap_index} {
-        foreach x [lindex $columns $strap_index] {
-          if {$x - $edge >= $rx0 && $x + $edge <= $rx1} {
-            incr placed
-            if {($rail_index + $strap_index) % $::grid_rail_stack_period == 0} {
-              grid_stack $swire M2 $x $y $landing
-              incr rail_stacks
-            }
-          }
+      foreach x $columns {
+        if {$x - $edge >= $rx0 && $x + $edge <= $rx1} {
+          grid_stack $swire M2 $x $y $landing
+          incr placed
+          incr rail_stacks
         }
       }
       if {$placed == 0} {
@@ -217,7 +236,6 @@ proc grid_add_stacks {} {
           incr rail_stacks
         }
       }
-      incr rail_index
     }
 
     # Macro pins on M4, in columns across each pin stripe; VDD and VSS
@@ -235,7 +253,7 @@ proc grid_add_stacks {} {
         if {abs($landing - $y) > [flow_dbu 0.4]} {
           continue
         }
-        set columns [grid_columns $free_m7 [expr {$px0 + $edge}] [expr {$px1 - $edge}] [expr {2 * $::grid_stack_columns}]]
+        set columns [grid_columns $free_m7 [expr {$px0 + $edge}] [expr {$px1 - $edge}] $::grid_macro_columns]
         set column_index 0
         foreach x $columns {
           if {$column_index % 2 == $parity} {

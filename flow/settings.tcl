@@ -68,13 +68,16 @@ set tap_distance            25
 set grid_rail_width         0.018
 set grid_m8_width           0.224
 set grid_m9_width           1.6
-set grid_m9_pitch           24.0
+set grid_m9_pitch           20.0
 set grid_m9_offset          6.0
 set grid_m8_m9_cut_pitch    0.114
 
-# Via stacks from rails and macro pins to the M8 straps
+# Via stacks from rails and macro pins to the M8 straps: columns under
+# each M9 strap, columns between straps every step (um), and columns
+# across each macro pin stripe, shared by the two nets
 set grid_stack_columns      2
-set grid_rail_stack_period  1
+set grid_rail_stack_step    4.0
+set grid_macro_columns      16
 
 # The platform leaves M8 and M9 without resistance (ohm per um)
 set grid_m8_resistance      8.4e-3
