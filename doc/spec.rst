@@ -602,6 +602,12 @@ every 3 um and 24 columns, which break more M4 to M7 tracks for a gain below 15%
 ratios of run r05, the chosen grid gives about 6 mV on the standard-cell path and 11 mV on the
 macro path, so the macro path has the least margin.
 
+The sign-off analysis of run r07 on this grid found 13.98 mV (2.00%) on VDD and 13.67 mV (1.95%)
+on VSS, both at 32x46 request-table macros, and at most 9.3 mV at a standard cell. The limit is
+met, with almost no margin at the 32x46 macros, whose stripes are 6 um long and draw more current
+per stack than the 64x64 macros (9.6 mV). More stack columns on those stripes are the remedy if
+the power grows.
+
 9. Manufacturability rules
 ==========================
 
