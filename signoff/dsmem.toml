@@ -3,8 +3,12 @@
 # Sign-off configuration of the dsmem block
 # ----------------------------------------------------------------------
 
-include = "signoff/dsmem.limits.toml"
-design  = "design.json"
+include  = "signoff/dsmem.limits.toml"
+design   = "design.json"
+
+# The constraint audits of the routed block, one corner on one thread, ran
+# past the default time-out of 60 minutes
+patience = 8
 
 [files]
 synth = "build/dsmem/synth/dsmem.v"
