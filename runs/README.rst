@@ -39,3 +39,7 @@ The records of the runs are in this folder, one file a run:
 - ``r06-hold-eco.rst``: the hold margin of the ECO stage, tried on the routed database of r05.
 - ``r07-denser-grid.rst``: the power grid made denser for the static IR drop, and the whole
   sign-off of that layout.
+
+``signoff.csv`` holds the main figures of the last whole sign-off, written by
+``signoff run signoff/dsmem.toml --record`` in run r07. The next whole run compares its figures
+with it.

@@ -120,6 +120,11 @@ sdc            ERROR       17,600 s     the constraint audit did not finish with
 constrained    ERROR       17,600 s     the same audit
 exceptions     ERROR       17,600 s     the same audit
 clocks         ERROR       17,600 s     the same audit
+routing        PASS        18,908 s     5 of 5
+goals          PASS        0 s          6 of 6
+levels         N/A                      no hardened block
+faults         N/A                      no fault is listed
+record         N/A                      17 figures written to ``runs/signoff.csv``
 antenna        N/A                      the kit has no antenna rules
 rebuilt        N/A                      no view is listed
 frozen         N/A                      the configuration freezes nothing
@@ -154,11 +159,17 @@ now sets ``patience = 8``. The same constraints pass sdc (21 of 21), constrained
 and exceptions (3 of 3) in the early sign-off of the placed DEF that CI runs, and the own clock
 check covers insertion delay and skew. The four groups stand in ``signoff/pending``.
 
-The routing group was still checking its markers in strips of the die, and levels, goals,
-faults and record had not run, when the session had to end, about five hours after the run
-started. The router reported no violation after routing and after the ECO. The run was started
-with ``--record``, which writes ``runs/signoff.csv`` only at the end, so that file does not
-exist yet.
+The run ended after 5 hours 15 minutes with the line below. Every group that failed is one of
+the four whose audit timed out, and none of them was on the pending list when the run started.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dsmem (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run was started with ``--record``, so it wrote its 17 main figures to ``runs/signoff.csv``
+(setup slack 0.029799 ns, hold slack 0.01045 ns, power 252.882 mW, cell area 26,706.8 um2),
+against which the next run is compared.
 
 The power of 252.9 mW is the workload's activity on the final netlist at TT: 56.6 mW in the
 standard cells and the clock tree, 132.3 mW from the register files' Liberty views and 64 mW of

@@ -1,0 +1,18 @@
+name,figure,value
+dsmem,atomic_words_per_lane_cycle,1
+dsmem,bench_atomic_lanes,1
+dsmem,bench_atomic_words_per_cycle,1
+dsmem,bench_read_return_cycles,5
+dsmem,bench_request_bytes_per_cycle,128
+dsmem,bench_request_latency_cycles,5
+dsmem,bench_response_bytes_per_cycle,128
+dsmem,bench_same_word_atomic_cycles,1
+dsmem,cell_area_um2,26706.8
+dsmem,core_area_um2,59761.3
+dsmem,die_area_um2,60844.1
+dsmem,hold_slack_ns,0.01045
+dsmem,period_ns,1
+dsmem,power_mw,252.882
+dsmem,setup_slack_ns,0.029799
+dsmem,synth_cells,121472
+dsmem,wire_length_um,1.68019e+06
