@@ -9,12 +9,16 @@ source [file join [file dirname [info script]] setup.tcl]
 # Settings
 # ----------------------------------------------------------------------
 
-# Plain fillers only, of each threshold flavour so that a gap takes the
-# implant of its neighbours; decap cells placed after routing can come too
-# close to the wires over them
+# Decap and plain fillers of each threshold flavour, largest first, so that
+# a gap takes the implant of its neighbours. The decaps cut the fill to a
+# quarter of the instances and the database by a third, so that sign-off
+# can time three sessions side by side. Signal routing starts at M2, so
+# their M1 meets no wire.
 set fill_masters    {}
 foreach flavour {R L SL} {
-  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${size}_ASAP7_75t_$flavour
+  }
 }
 
 # Macros that the kit ships without layout; they stay empty cells in the

@@ -6,9 +6,10 @@
 include  = "signoff/dsmem.limits.toml"
 design   = "design.json"
 
-# The constraint audits of the routed block, one corner on one thread, ran
-# past the default time-out of 60 minutes
-patience = 8
+# The constraint audit of the routed block searches from each of the 2,589
+# input bits before and after the path exceptions, about 1.5 s a search on
+# one thread, so each mode's audit takes about two and a half hours
+patience = 10
 
 [files]
 synth = "build/dsmem/synth/dsmem.v"
