@@ -6,8 +6,8 @@ The architecture was reviewed before any design work by engineers who had no par
 were given only the requirements and the architecture. They worked concrete cases through it
 step by step and recomputed its budgets. Every fault that they could show is listed below with
 its failing case, its severity, the fix now in the specification and the test or run that
-covers it. Findings R11 and R12 came from the first synthesis and layout runs, and R13 to R18
-from a second review of the plan after RTL freeze. They are kept the same way. Testbench runs are named by their plusargs (``+test=...``).
+covers it. Findings R11 and R12 came from the first synthesis and layout runs, R13 to R18
+from a second review of the plan after RTL freeze, and R19 from a survivor of the mutant check. They are kept the same way. Testbench runs are named by their plusargs (``+test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,16 @@ from a second review of the plan after RTL freeze. They are kept the same way. T
        The trial route reports every slice border.
      - Route trial of run r05: 18%, 26% and 17% of the free tracks at the three vertical
        borders, 20% at the horizontal midline
+
+   * - R19
+     - The error crossing's one-cycle edge detect on the synchronized request is all that keeps
+       a record from reaching the APB registers twice. ERROR_STATUS and ERROR_LOG take a record
+       on every cycle that its valid is high, so a valid held for two cycles would undo a clear
+       that completes between them.
+     - Minor
+     - None in the frozen RTL. The edge detect is covered by a test, since the mutant check left
+       it stuck at 0 undetected in runs r05 and r07.
+     - ``+test=errors``, a clear completing on the first edge after the record becomes readable
 
 The cases below were worked through and held: the request table full while responses return,
 ``rsp_ready`` low for 100 cycles, the membership handshake with either side reset in
