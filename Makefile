@@ -237,8 +237,9 @@ equivalence: $(EQ_STAGE)
 
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
-# The whole sign-off of this block takes about 40 GB with more cores
-SIGNOFF_CORES ?= 4
+# The sign-off runs three timing sessions of this block side by side; run
+# r08 took 4.7 hours on 12 cores, most of it in the constraint audit
+SIGNOFF_CORES ?= 12
 
 .PHONY: bench
 bench:

@@ -7,7 +7,7 @@ Dosso-DSMEM run log
 
 Each run that decided something is listed below, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree the
-clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r07 are
+clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r08 are
 the flow's, after routing. Overflow is in tracks over
 all gcell edges at global routing. Area is the standard-cell area without macros.
 
@@ -22,6 +22,7 @@ r04   2026-12-20  GDS          ed693b9     +25        0          +2        90   
 r05   2026-12-20  GDS          fc18cf9     +27        0          +2        95      0         28,089
 r06   2026-12-20  ECO          25f4958     +27        0          +12       n/a     0         28,288
 r07   2026-12-20  GDS          ad21efd     +33        0          +13       141     0         26,990
+r08   2026-12-20  GDS          bd02e44     +33        0          +13       141     0         26,990
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -39,7 +40,9 @@ The records of the runs are in this folder, one file a run:
 - ``r06-hold-eco.rst``: the hold margin of the ECO stage, tried on the routed database of r05.
 - ``r07-denser-grid.rst``: the power grid made denser for the static IR drop, and the whole
   sign-off of that layout.
+- ``r08-decap-fill.rst``: decap fill for a smaller database, and the first whole sign-off in
+  which the constraint audit finished.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``signoff run signoff/dsmem.toml --record`` in run r07. The next whole run compares its figures
+``signoff run signoff/dsmem.toml --record`` in run r08. The next whole run compares its figures
 with it.

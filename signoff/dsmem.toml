@@ -6,9 +6,10 @@
 include  = "signoff/dsmem.limits.toml"
 design   = "design.json"
 
-# The constraint audit of the routed block searches from each of the 2,589
-# input bits before and after the path exceptions, about 1.5 s a search on
-# one thread, so each mode's audit takes about two and a half hours
+# The constraint audit of the routed block searches from each of the 5,203
+# port bits before and after the path exceptions, about 1 s a search on one
+# thread, and took 3.4 and 3.8 hours in run r08 against a default time-out
+# of one hour
 patience = 10
 
 [files]
