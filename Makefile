@@ -241,6 +241,9 @@ FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 # r08 took 4.7 hours on 12 cores, most of it in the constraint audit
 SIGNOFF_CORES ?= 12
 
+# Extra flags of the whole sign-off run, such as --record or --release
+SIGNOFF_FLAGS ?=
+
 .PHONY: bench
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/so-bench
@@ -262,7 +265,7 @@ manufacturing_check:
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(FLOORPLAN_CHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def \
 	  --chains $(BUILD)/place/scan_chains.txt || status=1; \
 	$(CLOCK_CHECK) || status=1; \

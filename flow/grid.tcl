@@ -253,7 +253,11 @@ proc grid_add_stacks {} {
         if {abs($landing - $y) > [flow_dbu 0.4]} {
           continue
         }
-        set columns [grid_columns $free_m7 [expr {$px0 + $edge}] [expr {$px1 - $edge}] $::grid_macro_columns]
+        set count   [grid_macro_column_count $inst]
+        set columns [grid_columns $free_m7 [expr {$px0 + $edge}] [expr {$px1 - $edge}] $count]
+        if {[llength $columns] != $count} {
+          error "grid: [$inst getName] stripe at y [flow_um $y] takes [llength $columns] of $count columns"
+        }
         set column_index 0
         foreach x $columns {
           if {$column_index % 2 == $parity} {
@@ -268,6 +272,15 @@ proc grid_add_stacks {} {
     flow_figure "grid_rail_stacks_$net_name" $rail_stacks
     flow_figure "grid_macro_stacks_$net_name" $macro_stacks
   }
+}
+
+# Stack columns across each supply stripe of a macro: the request tables'
+# 32x46 register files have their own count
+proc grid_macro_column_count {inst} {
+  if {[[$inst getMaster] getName] eq $::macro_table_master} {
+    return $::grid_table_columns
+  }
+  return $::grid_macro_columns
 }
 
 # Supply pin stripes of a macro on M4, in die coordinates

@@ -74,10 +74,12 @@ set grid_m8_m9_cut_pitch    0.114
 
 # Via stacks from rails and macro pins to the M8 straps: columns under
 # each M9 strap, columns between straps every step (um), and columns
-# across each macro pin stripe, shared by the two nets
+# across each supply stripe of a 64x64 and of a 32x46 macro, shared by
+# the two nets
 set grid_stack_columns      2
 set grid_rail_stack_step    4.0
 set grid_macro_columns      16
+set grid_table_columns      32
 
 # The platform leaves M8 and M9 without resistance (ohm per um)
 set grid_m8_resistance      8.4e-3
