@@ -2,12 +2,13 @@
 Dosso-DSMEM design review
 ==========================================
 
-The architecture was reviewed before any design work by engineers who had no part in it and
-were given only the requirements and the architecture. They worked concrete cases through it
-step by step and recomputed its budgets. Every fault that they could show is listed below with
-its failing case, its severity, the fix now in the specification and the test or run that
-covers it. Findings R11 and R12 came from the first synthesis and layout runs, R13 to R18
-from a second review of the plan after RTL freeze, and R19 from a survivor of the mutant check. They are kept the same way. Testbench runs are named by their plusargs (``+test=...``).
+The architecture was reviewed before design work began, with the requirements and the
+architecture as the only inputs. Concrete cases were worked through it step by step, and its
+budgets were recomputed. Every fault that could be shown is listed below with its failing case,
+its severity, the fix now in the specification and the test or run that covers it. Findings R11
+and R12 came from the reports of the first synthesis and layout runs, R13 to R18 from a second
+review of the plan after RTL freeze, and R19 from a mutant that survived the mutant check.
+Testbench runs are named by their plusargs (``+test=...``).
 
 .. list-table::
    :header-rows: 1
