@@ -506,8 +506,9 @@ rail's net lies over each rail, and the M9 straps of each net cross them at a pi
 Via stacks rise from every rail to its M8 strap in two columns under each M9 strap of its net
 and in columns every 4 um between the straps, the VSS columns 2 um from the VDD columns. Each M4
 supply stripe of a 64x64 macro gets 16 columns of stacks and each of a 32x46 macro 32, the two
-nets alternating. Every stack stands on an M7 track and lands on an M6 track that are not
-reserved, with a short jog on M3 or M5 to reach it.
+nets alternating, and the stacks of a stripe land in turn on the two M8 straps of its net nearest
+to it. Every stack stands on an M7 track and lands on an M6 track that are not reserved, with a
+short jog on M3 or M5 to reach it.
 
 8.2 Power estimate
 ------------------

@@ -86,6 +86,52 @@ proc grid_landings {net free_m6} {
   return [lsort -integer -unique $landings]
 }
 
+# Landing tracks grouped by M8 strap, for macro stacks that share their
+# current between two straps
+proc grid_strap_landings {net free_m6} {
+  set margin [flow_dbu 0.03]
+  set groups [dict create]
+  foreach strap [grid_shapes $net M8] {
+    lassign $strap x0 y0 x1 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    if {[dict exists $groups $centre]} {
+      continue
+    }
+    set tracks {}
+    foreach y $free_m6 {
+      if {$y >= $y0 + $margin && $y <= $y1 - $margin} {
+        lappend tracks $y
+      }
+    }
+    if {[llength $tracks] > 0} {
+      dict set groups $centre $tracks
+    }
+  }
+  set result {}
+  foreach centre [lsort -integer [dict keys $groups]] {
+    lappend result [list $centre [dict get $groups $centre]]
+  }
+  return $result
+}
+
+# The landing of each of the two M8 straps nearest to y, nearest first
+proc grid_landing_pair {groups y} {
+  set found {}
+  foreach group $groups {
+    lassign $group centre tracks
+    if {abs($centre - $y) > [flow_dbu 1.2]} {
+      continue
+    }
+    set track [grid_nearest $tracks $y]
+    lappend found [list [expr {abs($track - $y)}] $track]
+  }
+  set pair {}
+  foreach item [lrange [lsort -integer -index 0 $found] 0 1] {
+    lappend pair [lindex $item 1]
+  }
+  return $pair
+}
+
 proc grid_nearest {sorted value} {
   set index [lsearch -sorted -integer -bisect $sorted $value]
   set best ""
@@ -239,9 +285,12 @@ proc grid_add_stacks {} {
     }
 
     # Macro pins on M4, in columns across each pin stripe; VDD and VSS
-    # take alternate columns so that their jogs never meet
+    # take alternate columns so that their jogs never meet. A stripe's
+    # stacks land on the two nearest M8 straps of the net in turn, since
+    # the current along one strap to the M9 straps outweighs the stacks.
     set macro_stacks 0
     set parity [expr {$net_name eq "VDD" ? 0 : 1}]
+    set groups [grid_strap_landings $net $free_m6]
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} {
         continue
@@ -249,9 +298,12 @@ proc grid_add_stacks {} {
       foreach stripe [grid_macro_stripes $inst $net_name] {
         lassign $stripe px0 py0 px1 py1
         set y [expr {($py0 + $py1) / 2}]
-        set landing [grid_nearest $landings $y]
-        if {abs($landing - $y) > [flow_dbu 0.4]} {
+        set pair [grid_landing_pair $groups $y]
+        if {[llength $pair] == 0 || abs([lindex $pair 0] - $y) > [flow_dbu 0.4]} {
           continue
+        }
+        if {$::grid_macro_straps < 2 || [llength $pair] < 2 || abs([lindex $pair 1] - $y) > [flow_dbu 0.8]} {
+          set pair [lrange $pair 0 0]
         }
         set count   [grid_macro_column_count $inst]
         set columns [grid_columns $free_m7 [expr {$px0 + $edge}] [expr {$px1 - $edge}] $count]
@@ -261,6 +313,7 @@ proc grid_add_stacks {} {
         set column_index 0
         foreach x $columns {
           if {$column_index % 2 == $parity} {
+            set landing [lindex $pair [expr {($column_index / 2) % [llength $pair]}]]
             grid_stack $swire M4 $x $y $landing
             incr macro_stacks
           }

@@ -81,6 +81,9 @@ set grid_rail_stack_step    4.0
 set grid_macro_columns      16
 set grid_table_columns      32
 
+# M8 straps over each macro stripe that its stacks land on, one or two
+set grid_macro_straps       2
+
 # The platform leaves M8 and M9 without resistance (ohm per um)
 set grid_m8_resistance      8.4e-3
 set grid_m9_resistance      8.9e-3
