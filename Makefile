@@ -196,25 +196,121 @@ ir_probe:
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# One session writes the abstract, parasitics, netlist and constraints,
-# then one session a corner writes that corner's Liberty model
-VIEW_DIR     = $(BUILD)/views
+# One session writes the abstract, parasitics, netlists and constraints,
+# then one session a mode writes that mode's constraints, and one session a
+# corner writes that corner's Liberty model
+VIEW_DIR     ?= $(BUILD)/views
+VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_INPUT    = $(BUILD)/final/$(DESIGN).odb
 view_command  = env $(FLOW_ENV) STAGE=views STAGE_DIR=$(VIEW_DIR) STAGE_INPUT=$(VIEW_INPUT) VIEW=$(1) \
                   $(PNR_COMMAND) flow/views.tcl
 
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v _physical.v .spef .sdc _model.sdc \
+               $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
+
+# The manifest names the run and the commit of the views, with -dirty when
+# tracked files differ from it
+RUN_NAME    ?= local
+VIEW_COMMIT  = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)$(shell \
+                 git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -dirty)
+
 .PHONY: views
 views: final
 	@$(STAGE) $(VIEW_DIR)/abstract.stamp --log $(VIEW_DIR)/abstract.log \
 	  --in flow/views.tcl $(FLOW_SHARED) $(FUNC_SDC) $(VIEW_INPUT) \
-	  --out $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .sdc .v .spef _model.sdc) \
+	  --out $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .sdc .v _physical.v .spef _model.sdc) \
 	  -- $(call view_command,abstract)
+	@$(foreach mode,$(VIEW_MODES), \
+	  $(STAGE) $(VIEW_DIR)/$(mode).stamp --log $(VIEW_DIR)/$(mode).log \
+	    --in flow/views.tcl $(FLOW_SHARED) $(SDC_FILES) $(VIEW_INPUT) $(VIEW_DIR)/$(DESIGN).spef \
+	    --out $(VIEW_DIR)/$(DESIGN)_$(mode).sdc \
+	    -- $(call view_command,$(mode)) &&) true
 	@$(foreach corner,$(VIEW_CORNERS), \
 	  $(STAGE) $(VIEW_DIR)/$(corner).stamp --log $(VIEW_DIR)/$(corner).log \
 	    --in flow/views.tcl $(FLOW_SHARED) $(VIEW_INPUT) $(addprefix $(VIEW_DIR)/$(DESIGN),.spef _model.sdc) \
 	    --out $(VIEW_DIR)/$(DESIGN)_$(corner).lib \
 	    -- $(call view_command,$(corner)) &&) true
+	@commit=$(VIEW_COMMIT); \
+	{ printf 'file\tbytes\tsha256\trun\tcommit\n'; \
+	  for file in $(VIEW_FILES); do \
+	    test -f $$file || { echo "views: $$file is missing" >&2; exit 1; }; \
+	    printf '%s\t%s\t%s\t%s\t%s\n' $$(basename $$file) $$(stat -c %s $$file) \
+	      $$(sha256sum $$file | cut -d ' ' -f 1) '$(RUN_NAME)' $$commit; \
+	  done; } > $(VIEW_DIR)/manifest.tsv.part && mv $(VIEW_DIR)/manifest.tsv.part $(VIEW_DIR)/manifest.tsv
+	@echo "views: $(VIEW_DIR)/manifest.tsv lists $(words $(VIEW_FILES)) files"
+
+# ----------------------------------------------------------------------
+# Checks of the hand-off views
+# ----------------------------------------------------------------------
+
+# The Liberty models against the block's own timing on its parasitics. The
+# block is timed once a corner, and again only when its inputs change. The
+# slow model comes first in MODEL_CHECK_LIBS, then the fast one.
+MODEL_CHECK_DIR    ?= $(BUILD)/model_check
+MODEL_CHECK_LIBS   ?= $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
+MODEL_CHECK_SCRIPT := scripts/check_model.tcl
+MODEL_CHECK_SPEF    = $(VIEW_DIR)/$(DESIGN).spef
+
+# $(1) side, $(2) corner, $(3) model
+model_check_command = env $(FLOW_ENV) CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(MODEL_CHECK_DIR) \
+                        CHECK_SDC=$(FUNC_SDC) CHECK_DB=$(VIEW_INPUT) CHECK_SPEF=$(MODEL_CHECK_SPEF) \
+                        CHECK_MODEL=$(3) $(PNR_COMMAND) $(MODEL_CHECK_SCRIPT)
+
+# Models written from other constraints, MODEL_BAD_SDC, into a folder of
+# their own. Without the derates model_check must fail on them:
+#   make model_bad
+#   make model_check MODEL_CHECK_LIBS='$(MODEL_BAD_LIBS)'
+# The router writes the same model from the full functional constraints as
+# from the views' own, since it leaves the driving cells out of the model.
+MODEL_BAD_SDC  ?= tests/cases/model_bad.sdc
+MODEL_BAD_DIR   = $(MODEL_CHECK_DIR)/bad
+MODEL_BAD_LIBS  = $(MODEL_BAD_DIR)/$(DESIGN)_slow.lib $(MODEL_BAD_DIR)/$(DESIGN)_fast.lib
+
+.PHONY: model_check model_bad
+model_check model_bad: PNR_THREADS = 4
+
+model_check:
+	@$(foreach corner,slow fast, \
+	  $(STAGE) $(MODEL_CHECK_DIR)/block_$(corner).stamp --log $(MODEL_CHECK_DIR)/block_$(corner).log \
+	    --in $(MODEL_CHECK_SCRIPT) $(FUNC_SDC) $(VIEW_INPUT) $(MODEL_CHECK_SPEF) \
+	    --out $(MODEL_CHECK_DIR)/block_$(corner).tsv \
+	    -- $(call model_check_command,block,$(corner)) &&) true
+	@status=0; \
+	$(call model_check_command,model,slow,$(word 1,$(MODEL_CHECK_LIBS))) || status=1; \
+	$(call model_check_command,model,fast,$(word 2,$(MODEL_CHECK_LIBS))) || status=1; \
+	exit $$status
+
+model_bad:
+	@$(foreach corner,slow fast, \
+	  $(STAGE) $(MODEL_BAD_DIR)/$(corner).stamp --log $(MODEL_BAD_DIR)/$(corner).log \
+	    --in flow/views.tcl $(FLOW_SHARED) $(FUNC_SDC) $(MODEL_BAD_SDC) $(VIEW_INPUT) $(MODEL_CHECK_SPEF) \
+	    --out $(MODEL_BAD_DIR)/$(DESIGN)_$(corner).lib \
+	    -- env $(FLOW_ENV) STAGE=views STAGE_DIR=$(MODEL_BAD_DIR) STAGE_INPUT=$(VIEW_INPUT) VIEW=$(corner) \
+	       VIEW_SDC=$(MODEL_BAD_SDC) VIEW_SPEF=$(MODEL_CHECK_SPEF) $(PNR_COMMAND) flow/views.tcl &&) true
+
+# The reserved tracks in the abstract. ABSTRACT_EDIT takes a sed script
+# from tests/cases that changes a copy of the abstract.
+ABSTRACT_CHECK_DIR ?= $(BUILD)/abstract_check
+ABSTRACT_EDIT      ?=
+ABSTRACT_LEF        = $(if $(ABSTRACT_EDIT),$(ABSTRACT_CHECK_DIR)/$(DESIGN)_edited.lef,$(VIEW_DIR)/$(DESIGN).lef)
+ABSTRACT_OPTIONS    = --def $(BUILD)/final/$(DESIGN).def --tech-lef $(TECH_LEF) --settings flow/settings.tcl
+
+.PHONY: abstract_check
+abstract_check:
+	@$(if $(ABSTRACT_EDIT),mkdir -p $(ABSTRACT_CHECK_DIR) && \
+	  sed -f $(ABSTRACT_EDIT) $(VIEW_DIR)/$(DESIGN).lef > $(ABSTRACT_LEF))
+	python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) $(ABSTRACT_OPTIONS)
+
+# Picture of the abstract's M6 and M7 near the north-west corner, with a
+# thumbnail of the die, drawn by KLayout's Python module
+PICTURE_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+ABSTRACT_PICTURE ?= doc/pictures/$(DESIGN)_abstract_m6m7.png
+
+.PHONY: abstract_picture
+abstract_picture:
+	$(PICTURE_PYTHON) scripts/abstract_picture.py --lef $(VIEW_DIR)/$(DESIGN).lef $(ABSTRACT_OPTIONS) \
+	  --output $(ABSTRACT_PICTURE)
 
 # ----------------------------------------------------------------------
 # Equivalence of a stage's netlist with the RTL

@@ -3,8 +3,10 @@
 # Hand-off views: abstract, parasitics, netlist, constraints, Liberty
 # ----------------------------------------------------------------------
 
-# VIEW names the session: abstract, or one corner (slow, typical, fast)
-# whose Liberty model is written from the files of the abstract session
+# VIEW names the session: abstract, a mode (func, shift) whose constraints
+# are written, or one corner (slow, typical, fast) whose Liberty model is
+# written from the files of the abstract session. VIEW_SDC and VIEW_SPEF
+# replace the model's constraints and parasitics of a corner session.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -17,7 +19,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-set corner [expr {$view eq "abstract" ? "slow" : $view}]
+set corner [expr {$view in {abstract func shift} ? "slow" : $view}]
 foreach lib [concat $::env([dict get $view_libs $corner]) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -110,6 +112,32 @@ proc view_model_constraints {path} {
   close $handle
 }
 
+# A mode's constraints go to the cluster as they are, so the written file
+# must hold plain SDC commands only, without the helpers that the project's
+# constraints source
+proc view_check_constraints {path} {
+  set handle [open $path]
+  set text   [read $handle]
+  close $handle
+  set command ""
+  foreach line [split $text "\n"] {
+    append command $line
+    if {[string index $line end] eq "\\"} {
+      continue
+    }
+    set plain [regsub -all {\{[^{}]*\}} $command ""]
+    set word  [lindex [split [string trim $plain]] 0]
+    set command ""
+    if {$word eq "" || [string index $word 0] eq "#"} {
+      continue
+    }
+    if {$word in {source proc set unset if foreach for while namespace package uplevel upvar}
+        || [string first "\$" $plain] >= 0} {
+      error "views: $path holds a command that is no plain SDC: $plain"
+    }
+  }
+}
+
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
@@ -127,19 +155,37 @@ if {$view eq "abstract"} {
 
   # The netlist leaves out fillers and taps, which have no function
   set physical {}
+  set fillers  {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
         lappend physical [$master getName]
       }
+      if {[string match FILLER* [$master getName]]} {
+        lappend fillers [$master getName]
+      }
     }
   }
   write_verilog -remove_cells $physical $base.v
 
+  # The physical netlist for the cluster's LVS keeps taps and decaps with
+  # their supply pins. The plain fillers hold no device and have no
+  # subcircuit in the kit's cell netlists, so they are left out.
+  write_verilog -include_pwr_gnd -remove_cells $fillers ${base}_physical.v
+
   extract_parasitics -ext_model_file $view_rules
   write_spef $base.spef
-} else {
-  read_sdc ${base}_model.sdc
+} elseif {$view in {func shift}} {
+  # The reference pins of the port budgets are chosen on the extracted
+  # parasitics, as sign-off chooses them
   read_spef $base.spef
+  read_sdc [expr {$view eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
+  write_sdc ${base}_$view.sdc
+  view_check_constraints ${base}_$view.sdc
+} else {
+  set model_sdc  [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "${base}_model.sdc"}]
+  set model_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$base.spef"}]
+  read_sdc $model_sdc
+  read_spef $model_spef
   write_timing_model -library_name ${design}_$view -cell_name $design ${base}_$view.lib
 }

@@ -13,22 +13,7 @@ set skew_limit_ps      80.0
 set slvt_limit_pct     32.0
 set slvt_suffix        _SL
 
-set passes   0
-set failures 0
-
-proc result {name passed detail} {
-  puts [format "%-5s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {$passed} {
-    incr ::passes
-  } else {
-    incr ::failures
-  }
-}
-
-proc verdict {} {
-  puts "$::passes passed, $::failures failed"
-  exit [expr {$::failures > 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # A check that cannot run fails
 foreach name {CHECK_DEF CHECK_SDC TECH_LEF CELL_LEFS SLOW_LIBS PLATFORM_DIR} {
