@@ -368,6 +368,8 @@ signoff: views
 	$(MANUFACTURING_CHECK) || status=1; \
 	$(SUBMAKE) scan_shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(SUBMAKE) reset_check || status=1; \
+	$(SUBMAKE) model_check || status=1; \
+	$(SUBMAKE) abstract_check || status=1; \
 	exit $$status
 
 .PHONY: model
