@@ -192,6 +192,15 @@ ir_probe:
 	  PROBE_SETTINGS='$(PROBE_SETTINGS)' $(PNR_COMMAND) scripts/ir_probe.tcl > $(IR_PROBE_DIR).log 2>&1
 	python3 scripts/ir_map.py $(IR_PROBE_DIR)
 
+# Supply metal on M4 to M7 of a stage's database, by layer
+GRID_USAGE_STAGE ?= final
+GRID_USAGE_DIR   ?= $(BUILD)/grid_usage
+
+.PHONY: grid_usage
+grid_usage:
+	env $(FLOW_ENV) STAGE=grid_usage STAGE_DIR=$(GRID_USAGE_DIR) \
+	  STAGE_INPUT=$(BUILD)/$(GRID_USAGE_STAGE)/$(DESIGN).odb $(PNR_COMMAND) scripts/grid_usage.tcl
+
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
@@ -408,6 +417,16 @@ reset_check:
 	@$(if $(RESET_NETLIST), \
 	  $(RESET_CHECK_COMMAND) --netlist $(RESET_NETLIST) --out $(RESET_DIR)/netlist, \
 	  echo "reset_check: no final netlist, the RTL alone was checked")
+
+# ----------------------------------------------------------------------
+# Pin tables of the final layout, for the integration document
+# ----------------------------------------------------------------------
+
+PIN_TABLE_DIR := $(BUILD)/pin_table
+
+.PHONY: pin_table
+pin_table:
+	python3 scripts/pin_table.py --def $(BUILD)/final/$(DESIGN).def --out $(PIN_TABLE_DIR)
 
 # ----------------------------------------------------------------------
 # Continuous integration
