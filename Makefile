@@ -166,6 +166,22 @@ pictures: route_trial
 	     PICTURE_MARKERS=$(BUILD)/route_trial/congestion.rpt PICTURE_DIR=$(PICTURE_DIR) \
 	     $(PICTURE_COMMAND) flow/picture.tcl
 
+# The final layout by unit, for the README: the GUI's picture, then the
+# same in 64 indexed colours, a third of the size
+LAYOUT_DEF := $(BUILD)/final/$(DESIGN).def
+
+.PHONY: layout_picture
+layout_picture:
+	@$(STAGE) $(PICTURE_DIR)/layout.stamp --log $(PICTURE_DIR)/layout.log \
+	  --in flow/picture.tcl flow/settings.tcl $(LAYOUT_DEF) \
+	  --out $(PICTURE_DIR)/$(DESIGN)_layout_full.png \
+	  -- env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_DIR=$(PICTURE_DIR) \
+	     PICTURE_LAYOUT=$(PICTURE_DIR)/$(DESIGN)_layout_full.png $(PICTURE_COMMAND) flow/picture.tcl
+	@$(STAGE) $(PICTURE_DIR)/palette.stamp --log $(PICTURE_DIR)/palette.log \
+	  --in scripts/picture_palette.py $(PICTURE_DIR)/$(DESIGN)_layout_full.png \
+	  --out $(PICTURE_DIR)/$(DESIGN)_layout.png \
+	  -- python3 scripts/picture_palette.py $(PICTURE_DIR)/$(DESIGN)_layout_full.png $(PICTURE_DIR)/$(DESIGN)_layout.png
+
 # The final stage also merges the GDS
 .PHONY: final
 final: eco
@@ -384,6 +400,32 @@ signoff: views
 .PHONY: model
 model:
 	$(MAKE) -C model/rumur
+
+# ----------------------------------------------------------------------
+# Worst path of each class
+# ----------------------------------------------------------------------
+
+# The routed database with the sign-off's parasitics, setup in a session
+# of the slow corner and hold in one of the fast corner
+PATH_DIR     ?= $(BUILD)/path_classes
+PATH_DB      ?= $(BUILD)/final/$(DESIGN).odb
+PATH_SPEF_SS ?= $(BUILD)/signoff/parasitics/SS.spef
+PATH_SPEF_FF ?= $(BUILD)/signoff/parasitics/FF.spef
+PATH_SCRIPT  := scripts/path_classes.tcl
+
+# $(1) corner, $(2) its parasitics
+path_session = $(STAGE) $(PATH_DIR)/$(1).stamp --log $(PATH_DIR)/$(1).log            \
+                 --in $(PATH_SCRIPT) flow/settings.tcl $(FUNC_SDC) $(PATH_DB) $(2)   \
+                 --out $(PATH_DIR)/$(1).tsv                                          \
+                 -- env $(FLOW_ENV) PATH_CORNER=$(1) PATH_DB=$(PATH_DB) PATH_SPEF=$(2) \
+                    PATH_DIR=$(PATH_DIR) $(PNR_COMMAND) $(PATH_SCRIPT)
+
+.PHONY: path_classes
+path_classes: PNR_THREADS = 4
+path_classes:
+	@$(call path_session,SS,$(PATH_SPEF_SS))
+	@$(call path_session,FF,$(PATH_SPEF_FF))
+	@env PATH_CORNER=table PATH_DIR=$(PATH_DIR) tclsh $(PATH_SCRIPT)
 
 # ----------------------------------------------------------------------
 # Scan shift and reset simulations
