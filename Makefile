@@ -231,7 +231,8 @@ VIEW_INPUT    = $(BUILD)/final/$(DESIGN).odb
 view_command  = env $(FLOW_ENV) STAGE=views STAGE_DIR=$(VIEW_DIR) STAGE_INPUT=$(VIEW_INPUT) VIEW=$(1) \
                   $(PNR_COMMAND) flow/views.tcl
 
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v _physical.v .spef .sdc _model.sdc \
+VIEW_FILES = $(BUILD)/final/$(DESIGN).gds \
+             $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v _physical.v .spef .sdc _model.sdc \
                $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
 
 # The manifest names the run and the commit of the views, with -dirty when
