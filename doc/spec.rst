@@ -604,10 +604,55 @@ ratios of run r05, the chosen grid gives about 6 mV on the standard-cell path an
 macro path, so the macro path has the least margin.
 
 The sign-off analysis of run r07 on this grid found 13.98 mV (2.00%) on VDD and 13.67 mV (1.95%)
-on VSS, both at 32x46 request-table macros, and at most 9.3 mV at a standard cell. The limit is
-met, with almost no margin at the 32x46 macros, whose stripes are 6 um long and draw more current
-per stack than the 64x64 macros (9.6 mV). More stack columns on those stripes are the remedy if
-the power grows.
+on VSS, both at 32x46 request-table macros, and at most 9.3 mV at a standard cell. The 64x64
+macros reached 9.6 mV. A limit met with 0.02 mV to spare can flip on the next hold fix, so the
+macro path was derived again for the 32x46 macros.
+
+A 32x46 macro draws 10.7 mA (7.5 mW in the sign-off's power of run r08, the limits' 2 mW
+included) through 11 supply stripes of each net, 5.9 um long. At 16 columns, 8 stacks of a net
+stand on each stripe, so the 88 stacks of a net carry 122 uA each, against 80 uA in a 64x64
+macro. Every stripe's stacks land on the one M8 strap of the net nearest to it, and the 11 straps
+so fed carry the macro's current to the M9 straps of the net, about 9 um away on either side.
+
+=================================  =========  =========  ========================================
+Share                              16         32         Basis
+                                   columns,   columns,
+                                   1 strap    2 straps
+=================================  =========  =========  ========================================
+Macro stacks                       4.9 mV     2.4 mV     10.7 mA over 88 or 176 stacks of about
+                                                         40 ohm (V4 to V7)
+M8 from the macro to the M9        6.7 mV     3.4 mV     0.97 mA or 0.49 mA on each of 11 or 22
+straps                                                   straps, 9.2 um each way at 1.5 ohm/um
+Macro path                         11.6 mV    5.8 mV
+=================================  =========  =========  ========================================
+
+The derived 11.6 mV is 0.83 times the 14.0 mV that the sign-off found, so the M8 share is at
+least as large as the stacks' share. More columns alone halve only the stacks' share, while
+landing alternate stacks on the next M8 strap of the net halves the M8 share as well. The trials
+below ran ``make ir_probe`` on the placed database of run r07, as above, with the 64x64 macros at
+16 columns and one strap, except in the last two rows, where they land on two straps too.
+
+=====  ============  ======  ===================  ===================  ================
+Row    Columns on    M8      Worst 32x46 macro    Worst 64x64 macro    Macro stacks
+       a 32x46       straps  pin VDD / VSS (mV)   pin VDD / VSS (mV)   VDD / VSS
+       stripe
+=====  ============  ======  ===================  ===================  ================
+H      16            1       9.16 / 9.47          5.19 / 5.14          3,008 / 3,136
+J      24            1       7.75 / 8.13          5.20 / 5.13          3,360 / 3,488
+K      32            1       7.03 / 7.46          5.20 / 5.12          3,712 / 3,840
+L      24            2       5.48 / 6.43          4.08 / 3.94          3,360 / 3,488
+M      32            2       4.72 / 5.72          4.08 / 3.93          3,712 / 3,840
+=====  ============  ======  ===================  ===================  ================
+
+Row M was chosen. Its 32 columns take 32 of the about 70 free M7 tracks across a 32x46 macro,
+and the second strap lengthens half of the M5 jogs by about 0.5 um. The standard-cell figures
+of the probe did not change in any row.
+
+The sign-off analysis of run r09, on the routed layout of this grid, found 8.17 mV (1.17%) on
+VDD and 9.15 mV (1.31%) on VSS, both now at standard cells. The worst 32x46 macro fell from
+13.98 to 8.15 mV on VDD and from 13.67 to 8.08 mV on VSS, and the worst 64x64 macro from 9.57 to
+7.71 mV and from 9.28 to 7.50 mV. The worst standard cell moved from 9.00 to 8.17 mV on VDD and
+from 9.25 to 9.15 mV on VSS, so the two paths now have about the same margin.
 
 9. Manufacturability rules
 ==========================
@@ -664,6 +709,31 @@ Cells                                  At most 100,000
 Every port budget is counted from the mean clock arrival at the block's registers, with a
 ``BUFx4`` driver on each input and 5 fF on each output. In ``shift`` every port but APB gets 40%
 of the 10 ns period.
+
+The shared-memory ready inputs bound the block. ``cN_smem_rd_ready`` and ``cN_smem_wr_ready``
+decide in the same cycle which target slot fires, so each fans out through the slot select to
+the ALU slot and the write address and data registers of its target. The worst setup path of
+run r09, ``c5_smem_wr_ready`` into ``u_core[5].u_target.alu_slot_select[1]``, spends the 500 ps
+that the block keeps after the port's input delay as listed below, from the router's timing of
+the final database with the sign-off's parasitics at SS. The sign-off's own slack of the path
+is +36.9 ps, since it resolves the mean arrival at a register 0.3 ps later.
+
+=====================================  =========
+Part of the block's 500 ps             Time
+=====================================  =========
+Port to register input, 15 cells       344.5 ps
+Capture clock ahead of the mean        68.3 ps
+arrival (251.8 against 320.1 ps)
+Setup uncertainty                      30.0 ps
+Setup time of the register             19.9 ps
+Left                                   37.2 ps
+=====================================  =========
+
+In run r08 the same class of path, ``c3_smem_wr_ready`` into ``u_core[3].u_target.wr_addr[8]``,
+left 29.8 ps. The capture registers of these paths sit on leaves that the tree reaches 60 to 70
+ps before the mean arrival from which the budget counts. A ready input that reaches its pin more
+than 37 ps after its 500 ps budget fails. The worst path of every class is listed in the record
+of run r09.
 
 10.2 Timing exceptions
 ----------------------
