@@ -7,7 +7,7 @@ Dosso-DSMEM run log
 
 Each run that decided something is listed below, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree the
-clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r08 are
+clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r09 are
 the flow's, after routing. Overflow is in tracks over
 all gcell edges at global routing. Area is the standard-cell area without macros.
 
@@ -23,6 +23,7 @@ r05   2026-12-20  GDS          fc18cf9     +27        0          +2        95   
 r06   2026-12-20  ECO          25f4958     +27        0          +12       n/a     0         28,288
 r07   2026-12-20  GDS          ad21efd     +33        0          +13       141     0         26,990
 r08   2026-12-20  GDS          bd02e44     +33        0          +13       141     0         26,990
+r09   2026-12-21  GDS          64b10a7     +31        0          +12       221     0         26,958
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -42,7 +43,10 @@ The records of the runs are in this folder, one file a run:
   sign-off of that layout.
 - ``r08-decap-fill.rst``: decap fill for a smaller database, and the first whole sign-off in
   which the constraint audit finished.
+- ``r09-macro-grid.rst``: more stack columns on the 32x46 macros and two M8 straps a stripe
+  for the static IR drop, the worst path of each class, and the first whole sign-off of a
+  layout built from a fresh clone.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``signoff run signoff/dsmem.toml --record`` in run r08. The next whole run compares its figures
+``make signoff SIGNOFF_FLAGS=--record`` in run r09. The next whole run compares its figures
 with it.

@@ -7,16 +7,16 @@ dsmem,bench_request_bytes_per_cycle,128
 dsmem,bench_request_latency_cycles,5
 dsmem,bench_response_bytes_per_cycle,128
 dsmem,bench_same_word_atomic_cycles,1
-dsmem,cell_area_um2,26706.8
+dsmem,cell_area_um2,26674.9
 dsmem,core_area_um2,59761.3
 dsmem,die_area_um2,60844.1
 dsmem,excepted_endpoints,140
 dsmem,exceptions,14
-dsmem,hold_slack_ns,0.01045
+dsmem,hold_slack_ns,0.008636
 dsmem,max_delays_ns,11
 dsmem,period_ns,1
-dsmem,power_mw,252.882
-dsmem,setup_slack_ns,0.029799
+dsmem,power_mw,253.271
+dsmem,setup_slack_ns,0.036941
 dsmem,synth_cells,121472
-dsmem,timed_endpoints,167781
-dsmem,wire_length_um,1.68019e+06
+dsmem,timed_endpoints,167795
+dsmem,wire_length_um,1.67495e+06
