@@ -227,13 +227,17 @@ grid_usage:
 VIEW_DIR     ?= $(BUILD)/views
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
+# A mode's constraints at the slow corner keep the mode's plain name, and
+# one file a mode and corner holds those at the other corners
+VIEW_SDC_CORNERS := typical fast
+VIEW_SDC_NAMES    = $(VIEW_MODES) $(foreach mode,$(VIEW_MODES),$(VIEW_SDC_CORNERS:%=$(mode)_%))
 VIEW_INPUT    = $(BUILD)/final/$(DESIGN).odb
 view_command  = env $(FLOW_ENV) STAGE=views STAGE_DIR=$(VIEW_DIR) STAGE_INPUT=$(VIEW_INPUT) VIEW=$(1) \
                   $(PNR_COMMAND) flow/views.tcl
 
 VIEW_FILES = $(BUILD)/final/$(DESIGN).gds \
              $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v _physical.v .spef .sdc _model.sdc \
-               $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
+               $(VIEW_SDC_NAMES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
 
 # The manifest names the run and the commit of the views, with -dirty when
 # tracked files differ from it
@@ -247,11 +251,11 @@ views: final
 	  --in flow/views.tcl $(FLOW_SHARED) $(FUNC_SDC) $(VIEW_INPUT) \
 	  --out $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .sdc .v _physical.v .spef _model.sdc) \
 	  -- $(call view_command,abstract)
-	@$(foreach mode,$(VIEW_MODES), \
-	  $(STAGE) $(VIEW_DIR)/$(mode).stamp --log $(VIEW_DIR)/$(mode).log \
+	@$(foreach name,$(VIEW_SDC_NAMES), \
+	  $(STAGE) $(VIEW_DIR)/$(name).stamp --log $(VIEW_DIR)/$(name).log \
 	    --in flow/views.tcl $(FLOW_SHARED) $(SDC_FILES) $(VIEW_INPUT) $(VIEW_DIR)/$(DESIGN).spef \
-	    --out $(VIEW_DIR)/$(DESIGN)_$(mode).sdc \
-	    -- $(call view_command,$(mode)) &&) true
+	    --out $(VIEW_DIR)/$(DESIGN)_$(name).sdc \
+	    -- $(call view_command,$(name)) &&) true
 	@$(foreach corner,$(VIEW_CORNERS), \
 	  $(STAGE) $(VIEW_DIR)/$(corner).stamp --log $(VIEW_DIR)/$(corner).log \
 	    --in flow/views.tcl $(FLOW_SHARED) $(VIEW_INPUT) $(addprefix $(VIEW_DIR)/$(DESIGN),.spef _model.sdc) \
@@ -314,6 +318,49 @@ model_bad:
 	    --out $(MODEL_BAD_DIR)/$(DESIGN)_$(corner).lib \
 	    -- env $(FLOW_ENV) STAGE=views STAGE_DIR=$(MODEL_BAD_DIR) STAGE_INPUT=$(VIEW_INPUT) VIEW=$(corner) \
 	       VIEW_SDC=$(MODEL_BAD_SDC) VIEW_SPEF=$(MODEL_CHECK_SPEF) $(PNR_COMMAND) flow/views.tcl &&) true
+
+# The written constraints of each mode against the project's own, on the
+# final layout and its parasitics: setup at the slow corner, hold at the fast
+# one and both at the typical one, each mode and corner in a session of its
+# own. The project side is timed again only when its inputs change.
+# SDC_CHECK_ONE_FILE = yes times each mode's slow-corner file at every
+# corner, as views without the files of the other corners hold it. A bad
+# input is made by SDC_CHECK_EDIT, a sed script from tests/cases applied to
+# copies of the written files:
+#   make sdc_check SDC_CHECK_EDIT=tests/cases/sdc_bad.sed
+SDC_CHECK_DIR      ?= $(BUILD)/sdc_check
+SDC_CHECK_SCRIPT   := scripts/check_sdc.tcl
+SDC_CHECK_CORNERS  := slow typical fast
+SDC_CHECK_EDIT     ?=
+SDC_CHECK_ONE_FILE ?= no
+SDC_CHECK_FOLDER    = $(if $(SDC_CHECK_EDIT),$(SDC_CHECK_DIR)/edited,$(VIEW_DIR))
+sdc_check_project   = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+# $(1) mode, $(2) corner
+sdc_check_view      = $(SDC_CHECK_FOLDER)/$(DESIGN)_$(1)$(if $(filter slow,$(2))$(filter yes,$(SDC_CHECK_ONE_FILE)),,_$(2)).sdc
+
+# $(1) side, $(2) mode, $(3) corner, $(4) constraints
+sdc_check_command = env $(FLOW_ENV) CHECK_SIDE=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_DIR=$(SDC_CHECK_DIR) \
+                      CHECK_SDC=$(4) CHECK_DB=$(VIEW_INPUT) CHECK_SPEF=$(MODEL_CHECK_SPEF) \
+                      $(PNR_COMMAND) $(SDC_CHECK_SCRIPT)
+
+.PHONY: sdc_check
+sdc_check: PNR_THREADS = 4
+
+sdc_check:
+	@$(if $(SDC_CHECK_EDIT),mkdir -p $(SDC_CHECK_DIR)/edited && \
+	  for file in $(sort $(foreach mode,$(VIEW_MODES),$(foreach corner,$(SDC_CHECK_CORNERS), \
+	                $(notdir $(call sdc_check_view,$(mode),$(corner)))))); do \
+	    sed -f $(SDC_CHECK_EDIT) $(VIEW_DIR)/$$file > $(SDC_CHECK_DIR)/edited/$$file || exit 1; \
+	  done)
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(SDC_CHECK_CORNERS), \
+	  $(STAGE) $(SDC_CHECK_DIR)/project_$(mode)_$(corner).stamp --log $(SDC_CHECK_DIR)/project_$(mode)_$(corner).log \
+	    --in $(SDC_CHECK_SCRIPT) scripts/check_report.tcl $(call sdc_check_project,$(mode)) $(VIEW_INPUT) $(MODEL_CHECK_SPEF) \
+	    --out $(SDC_CHECK_DIR)/project_$(mode)_$(corner).tsv \
+	    -- $(call sdc_check_command,project,$(mode),$(corner),$(call sdc_check_project,$(mode))) &&)) true
+	@status=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(SDC_CHECK_CORNERS), \
+	  $(call sdc_check_command,view,$(mode),$(corner),$(call sdc_check_view,$(mode),$(corner))) || status=1;)) \
+	exit $$status
 
 # The reserved tracks in the abstract. ABSTRACT_EDIT takes a sed script
 # from tests/cases that changes a copy of the abstract.
@@ -396,6 +443,7 @@ signoff: views
 	$(SUBMAKE) reset_check || status=1; \
 	$(SUBMAKE) model_check || status=1; \
 	$(SUBMAKE) abstract_check || status=1; \
+	$(SUBMAKE) sdc_check || status=1; \
 	exit $$status
 
 .PHONY: model

@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------
 
 # VIEW names the session: abstract, a mode (func, shift) whose constraints
-# are written, or one corner (slow, typical, fast) whose Liberty model is
-# written from the files of the abstract session. VIEW_SDC and VIEW_SPEF
+# are written at the slow corner, a mode and another corner (func_typical,
+# func_fast, shift_typical, shift_fast) whose constraints are written at that
+# corner, or one corner (slow, typical, fast) whose Liberty model is written
+# from the files of the abstract session. VIEW_SDC and VIEW_SPEF
 # replace the model's constraints and parasitics of a corner session.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -19,7 +21,14 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-set corner [expr {$view in {abstract func shift} ? "slow" : $view}]
+# The port budgets name the register at the mean clock arrival of the
+# corner, so a mode's constraints are written once a corner
+set mode ""
+if {[regexp {^(func|shift)(?:_(typical|fast))?$} $view -> mode mode_corner]} {
+  set corner [expr {$mode_corner eq "" ? "slow" : $mode_corner}]
+} else {
+  set corner [expr {$view eq "abstract" ? "slow" : $view}]
+}
 foreach lib [concat $::env([dict get $view_libs $corner]) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -175,11 +184,11 @@ if {$view eq "abstract"} {
 
   extract_parasitics -ext_model_file $view_rules
   write_spef $base.spef
-} elseif {$view in {func shift}} {
+} elseif {$mode ne ""} {
   # The reference pins of the port budgets are chosen on the extracted
-  # parasitics, as sign-off chooses them
+  # parasitics at the session's corner, as sign-off chooses them
   read_spef $base.spef
-  read_sdc [expr {$view eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
+  read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
   write_sdc ${base}_$view.sdc
   view_check_constraints ${base}_$view.sdc
 } else {

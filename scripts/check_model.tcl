@@ -47,12 +47,7 @@ set result_width 16
 source [file join [file dirname [info script]] check_report.tcl]
 
 # A check that cannot run fails
-foreach name {CHECK_SIDE CHECK_CORNER CHECK_DIR CHECK_SDC SLOW_LIBS FAST_LIBS MACRO_LIBS} {
-  if {![info exists ::env($name)]} {
-    result inputs 0 "$name is not set"
-    verdict
-  }
-}
+require_environment {CHECK_SIDE CHECK_CORNER CHECK_DIR CHECK_SDC SLOW_LIBS FAST_LIBS MACRO_LIBS}
 set side   $::env(CHECK_SIDE)
 set corner $::env(CHECK_CORNER)
 set folder $::env(CHECK_DIR)

@@ -24,3 +24,13 @@ proc verdict {} {
   puts "$::passes passed, $::failures failed"
   exit [expr {$::failures > 0}]
 }
+
+# A check that cannot run fails: each named environment variable must be set
+proc require_environment {names} {
+  foreach name $names {
+    if {![info exists ::env($name)]} {
+      result inputs 0 "$name is not set"
+      verdict
+    }
+  }
+}
