@@ -362,6 +362,25 @@ sdc_check:
 	  $(call sdc_check_command,view,$(mode),$(corner),$(call sdc_check_view,$(mode),$(corner))) || status=1;)) \
 	exit $$status
 
+# The functional and physical netlists against the final DEF: ports,
+# instances, every signal connection and the supply pins. NETLIST_EDIT takes
+# a sed script from tests/cases that changes a copy of the physical netlist:
+#   make netlist_check NETLIST_EDIT=tests/cases/netlist_bad.sed
+NETLIST_CHECK_DIR ?= $(BUILD)/netlist_check
+NETLIST_EDIT      ?=
+NETLIST_PHYSICAL   = $(if $(NETLIST_EDIT),$(NETLIST_CHECK_DIR)/$(DESIGN)_physical_edited.v,$(VIEW_DIR)/$(DESIGN)_physical.v)
+NETLIST_CHECK      = python3 scripts/check_netlist.py --def $(BUILD)/final/$(DESIGN).def
+
+.PHONY: netlist_check
+netlist_check:
+	@$(if $(NETLIST_EDIT),mkdir -p $(NETLIST_CHECK_DIR) && \
+	  sed -f $(NETLIST_EDIT) $(VIEW_DIR)/$(DESIGN)_physical.v > $(NETLIST_PHYSICAL) &&) true
+	@status=0; \
+	$(NETLIST_CHECK) --netlist $(NETLIST_PHYSICAL) --kind physical --leave-out 'FILLER*' || status=1; \
+	$(NETLIST_CHECK) --netlist $(VIEW_DIR)/$(DESIGN).v --kind functional \
+	  --leave-out 'FILLER*' 'DECAP*' 'TAPCELL*' || status=1; \
+	exit $$status
+
 # The reserved tracks in the abstract. ABSTRACT_EDIT takes a sed script
 # from tests/cases that changes a copy of the abstract.
 ABSTRACT_CHECK_DIR ?= $(BUILD)/abstract_check
@@ -444,6 +463,7 @@ signoff: views
 	$(SUBMAKE) model_check || status=1; \
 	$(SUBMAKE) abstract_check || status=1; \
 	$(SUBMAKE) sdc_check || status=1; \
+	$(SUBMAKE) netlist_check || status=1; \
 	exit $$status
 
 .PHONY: model
