@@ -24,6 +24,8 @@ r06   2026-12-20  ECO          25f4958     +27        0          +12       n/a  
 r07   2026-12-20  GDS          ad21efd     +33        0          +13       141     0         26,990
 r08   2026-12-20  GDS          bd02e44     +33        0          +13       141     0         26,990
 r09   2026-12-21  GDS          64b10a7     +31        0          +12       221     0         26,958
+r10   2026-12-21  GDS          1481319     +31        0          +12       221     0         26,958
+r11   2026-12-21  GDS          0ebcdb4     +31        0          +12       221     0         26,958
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -46,6 +48,9 @@ The records of the runs are in this folder, one file a run:
 - ``r09-macro-grid.rst``: more stack columns on the 32x46 macros and two M8 straps a stripe
   for the static IR drop, the worst path of each class, and the first whole sign-off of a
   layout built from a fresh clone.
+- ``r11-release.rst``: the release run of release 1.0 from a fresh clone of commit 0ebcdb4, with
+  the verdict, the own checks, the views and the wall time of each stage. It also notes run
+  r10, a release run of commit 1481319 that a shutdown of the machine ended before its verdict.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
 ``make signoff SIGNOFF_FLAGS=--record`` in run r09. The next whole run compares its figures
