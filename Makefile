@@ -394,6 +394,24 @@ abstract_check:
 	  sed -f $(ABSTRACT_EDIT) $(VIEW_DIR)/$(DESIGN).lef > $(ABSTRACT_LEF))
 	python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) $(ABSTRACT_OPTIONS)
 
+# Outline, signal pins, supply pins and reserved tracks of the final DEF
+# and the abstract against release 1.0, whose reference is made by
+# scripts/dropin_reference.py. DROPIN_EDIT takes a sed script from
+# tests/cases that changes copies of both:
+#   make dropin_check DROPIN_EDIT=tests/cases/dropin_bad.sed
+DROPIN_CHECK_DIR ?= $(BUILD)/dropin_check
+DROPIN_REFERENCE ?= tests/cases/dropin_reference.json
+DROPIN_EDIT      ?=
+DROPIN_DEF        = $(if $(DROPIN_EDIT),$(DROPIN_CHECK_DIR)/$(DESIGN)_edited.def,$(BUILD)/final/$(DESIGN).def)
+DROPIN_LEF        = $(if $(DROPIN_EDIT),$(DROPIN_CHECK_DIR)/$(DESIGN)_edited.lef,$(VIEW_DIR)/$(DESIGN).lef)
+
+.PHONY: dropin_check
+dropin_check:
+	@$(if $(DROPIN_EDIT),mkdir -p $(DROPIN_CHECK_DIR) && \
+	  sed -f $(DROPIN_EDIT) $(BUILD)/final/$(DESIGN).def > $(DROPIN_DEF) && \
+	  sed -f $(DROPIN_EDIT) $(VIEW_DIR)/$(DESIGN).lef > $(DROPIN_LEF))
+	python3 scripts/check_dropin.py --def $(DROPIN_DEF) --lef $(DROPIN_LEF) --reference $(DROPIN_REFERENCE)
+
 # Picture of the abstract's M6 and M7 near the north-west corner, with a
 # thumbnail of the die, drawn by KLayout's Python module
 PICTURE_PYTHON   ?= $(or $(PYTHON_EXE),python3)
@@ -462,6 +480,7 @@ signoff: views
 	$(SUBMAKE) reset_check || status=1; \
 	$(SUBMAKE) model_check || status=1; \
 	$(SUBMAKE) abstract_check || status=1; \
+	$(SUBMAKE) dropin_check || status=1; \
 	$(SUBMAKE) sdc_check || status=1; \
 	$(SUBMAKE) netlist_check || status=1; \
 	exit $$status

@@ -448,6 +448,12 @@ placed in the middle half of the die height and 99% between a quarter and three 
 its width. That trial route used 18% of the free tracks at the west quarter border, 26% at
 the vertical midline, 17% at the east quarter border and 20% at the horizontal midline.
 
+The 46% is the starting utilization from which the outline was derived, and release 1.0
+started at 46.1%. Release 1.1 removes cells within the same outline, so the cluster's
+floorplan does not change and the starting utilization falls below 46%. The floorplan and scan
+check therefore holds the die and the core to this outline, with the die's lower left corner at
+the origin, and reports the starting utilization without judging it.
+
 7. Clock tree
 =============
 

@@ -12,8 +12,8 @@ import sys
 from collections import defaultdict
 
 # Targets of the specification
-UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.01
+DIE = (0.0, 0.0, 302.076, 201.420)
+CORE_MARGIN = 1.08
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 RESERVED_LAYERS = {"M6", "M7"}
@@ -353,6 +353,9 @@ class Checker:
             self.failures += 1
         print(f"{'PASS' if passed else 'FAIL'}  {name:32s} {detail}")
 
+    def info(self, name, detail):
+        print(f"INFO  {name:32s} {detail}")
+
 
 def check_settings(checker, settings):
     def get(name):
@@ -360,8 +363,14 @@ def check_settings(checker, settings):
             raise Unparsed(f"settings: no {name}")
         return settings[name]
 
-    checker.result("settings utilization", float(get("floorplan_utilization")) == UTILIZATION,
-                   f"{get('floorplan_utilization')}")
+    die = [float(value) for value in get("floorplan_die")]
+    core = [float(value) for value in get("floorplan_core")]
+    margin = float(get("floorplan_core_margin"))
+    inside = [DIE[0] + margin, DIE[1] + margin, DIE[2] - margin, DIE[3] - margin]
+    checker.result("settings outline",
+                   len(die) == 4 and all(abs(a - b) < 5e-4 for a, b in zip(die, DIE)) and margin == CORE_MARGIN
+                   and len(core) == 4 and all(abs(a - b) < 5e-4 for a, b in zip(core, inside)),
+                   f"die {' '.join(get('floorplan_die'))}, core {' '.join(get('floorplan_core'))}")
     checker.result("settings aspect", float(get("floorplan_aspect")) == ASPECT, f"{get('floorplan_aspect')}")
     checker.result("settings reserved tracks",
                    set(get("reserved_layers")) == RESERVED_LAYERS and int(get("reserved_period")) == RESERVED_PERIOD,
@@ -391,13 +400,21 @@ def cell_area(lef, master):
     return width * height
 
 
-def check_outline(checker, lef, floorplan):
+def check_outline(checker, lef, floorplan, settings):
     x0, y0, x1, y1 = floorplan.die
     aspect = (x1 - x0) / (y1 - y0)
     checker.result("outline aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                    f"{(x1 - x0) / lef.units:.3f} x {(y1 - y0) / lef.units:.3f} um, {aspect:.4f}")
 
+    # The outline stays fixed while the cell count falls between releases, so
+    # the outline is held and the starting utilization only reported
     cx0, cy0, cx1, cy1 = floorplan.core(lef)
+    die = tuple(lef.dbu(value) for value in DIE)
+    core = tuple(lef.dbu(value) for value in settings["floorplan_core"])
+    checker.result("floorplan outline", tuple(floorplan.die) == die and (cx0, cy0, cx1, cy1) == core,
+                   f"die {' '.join(f'{value / lef.units:.3f}' for value in floorplan.die)}, "
+                   f"core {' '.join(f'{value / lef.units:.3f}' for value in (cx0, cy0, cx1, cy1))} um")
+
     core_area = (cx1 - cx0) * (cy1 - cy0)
     cells = 0
     for component in floorplan.components.values():
@@ -408,8 +425,7 @@ def check_outline(checker, lef, floorplan):
             continue
         cells += cell_area(lef, component["master"])
     utilization = cells / core_area
-    checker.result("floorplan utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"{100 * utilization:.2f}% (target {100 * UTILIZATION:.0f} +-{100 * UTILIZATION_TOLERANCE:.0f})")
+    checker.info("floorplan utilization", f"{100 * utilization:.2f}% at the start")
 
 
 def reserved_tracks(placed, layer, lef):
@@ -872,7 +888,7 @@ def main():
                 raise Unparsed(f"{arguments.placed}: no {section} section")
 
         check_settings(checker, settings)
-        check_outline(checker, lef, floorplan)
+        check_outline(checker, lef, floorplan, settings)
         check_pins(checker, lef, placed)
         check_macros(checker, lef, placed, settings)
         check_reserved(checker, lef, placed)

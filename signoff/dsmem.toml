@@ -110,3 +110,16 @@ scheme = "other"
 from   = ["u_apb.apb_prdata[27]"]
 to     = ["scan_out"]
 reason = "end of the pclk scan chain: in functional mode the scan outputs carry no data and nothing samples them, and their budget against clk only keeps the chain end timed; in shift mode both clocks share the tester's edge"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# A signal pin two tracks off its release 1.0 place, in the final DEF and
+# the abstract
+[[fault]]
+name    = "dropin_moved_pin"
+build   = "sed -i -f tests/cases/dropin_bad.sed build/dsmem/final/dsmem.def build/dsmem/views/dsmem.lef"
+command = "make dropin_check"
+says    = "FAIL  DEF signal pins"
+needs   = ["build/dsmem/final/dsmem.def", "build/dsmem/views/dsmem.lef"]
