@@ -381,6 +381,10 @@ domain, the block behaves as below.
 - Every request in flight, every response not yet delivered, the request tables, the reorder
   buffers, the barrier masks and phases and any error not yet sent to the APB domain are lost.
   Requesters must not expect a response to a request accepted before the reset.
+- ``cN_smem_rd_addr``, ``cN_smem_wr_addr``, ``cN_smem_wr_mask`` and ``cN_smem_wr_data`` are
+  meaningful only while their channel's valid is high. After a reset they may be unknown until
+  the first transfer on their channel. ``cN_rsp_tag``, ``cN_rsp_data`` and ``cN_rsp_status``
+  are zero after a reset.
 
 The APB domain is not affected. Its membership register keeps its value, and the continuous
 transfer restores the core domain's copy within 80 cycles of ``clk`` after ``rst_n`` rises when

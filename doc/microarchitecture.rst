@@ -38,8 +38,16 @@ Instance                        Module                   Job
   ``cN_smem_wr_valid`` and ``bar_phase`` combinationally, is itself ``bar_arrive_ready``, and
   qualifies ``cN_smem_rvalid`` and ``bar_arrive_valid``. It is the last gate before the port, so that a reset closes the port
   on the next edge.
-- Every clock gate's enable includes the domain's reset, so that a reset reaches every flop.
-  Valid bits, pointers and counters are never on a gated clock.
+- Valid bits, pointers and counters have a synchronous reset and are never on a gated clock.
+  Registers that hold only data or the state of an allocated slot have no reset, and their
+  clock gates open only on a load: the port buffer, the flit registers, the crossbar outputs,
+  the target queue, the operand buffer, the response slots' data, the write data, the
+  completion word, and the ROB's tags, status, done bits and bypass word. Every read of them
+  is qualified by a valid bit, a count or a pointer that the reset clears. Registers with a
+  reset that sit on a gated clock have the reset in their gate's enable.
+- Some data registers store the complement of their value, with ``_inverted`` in the name. The
+  kit's scan flops have only an inverted output, so a register that loads a copy of another
+  register's output, or drives a port, needs no inverter when the two differ in polarity.
 - Clock gates are ``dsmem_clock_gate`` (``clk``, ``enable``, ``test_enable``,
   ``gated_clk``), with ``test_enable`` from ``scan_en``. Every unit that holds a clock gate has
   a ``test_enable`` input for it. SRAMs are ``dsmem_ram_64x64`` and ``dsmem_ram_32x46``
@@ -144,7 +152,7 @@ Port                      Dir   Type                   Meaning
 ``alloc_entry``           in    table_entry_t
 ``write_count_nonzero``   out   logic                  To req_in ``table_write_count``
 ``response_valid``        in    logic                  From the response crossbar output
-``response``              in    response_flit_t
+``response_inverted``     in    response_flit_t        Complement of the flit
 ``complete_valid``        out   logic                  To the ROB, one cycle later
 ``complete_slot``         out   [5:0]
 ``complete_status``       out   [1:0]
@@ -155,7 +163,7 @@ Port                      Dir   Type                   Meaning
 -------------
 
 The unit holds 64 slots. Data is kept in two ``dsmem_ram_64x64`` (bits 63:0 and 127:64). The
-slot state (tag, status, done, zero data) is in flops. Slots are allocated in order at the tail
+slot state (tag, status, done, zero data) is in flops, on two clock gates per slot. Slots are allocated in order at the tail
 and delivered in order from the head, one a cycle, through the response register.
 
 ========================  ====  =====================  ==========================================
@@ -189,7 +197,7 @@ Port                      Dir   Type                   Meaning
 ``clk``, ``reset_n``      in
 ``port_open``             in    logic
 ``in_valid``              in    logic                  From the request crossbar output
-``in_flit``               in    request_flit_t
+``in_flit_inverted``      in    request_flit_t         Complement of the flit
 ``in_credit``             out   logic                  One pulse per freed queue entry
 ``smem_*``                in/o                         The core's shared-memory port
 ``out_valid``             out   logic                  To the response crossbar
@@ -217,7 +225,7 @@ Port                      Dir   Type                   Meaning
 ``in_flit``               in    [7:0][WIDTH-1:0]
 ``in_grant``              out   [7:0]                  Combinational
 ``out_valid``             out   [7:0]                  Registered
-``out_flit``              out   [7:0][WIDTH-1:0]       Registered
+``out_flit_inverted``     out   [7:0][WIDTH-1:0]       Registered, complement of the flit
 ``out_credit``            in    [7:0]
 ========================  ====  =====================  ==========================================
 

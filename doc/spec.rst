@@ -198,9 +198,12 @@ Mode       Clocks                Held inputs
 ----------------------------------
 
 ``rst_n`` asserts asynchronously and is released through the ``clk`` reset synchronizer after
-two edges. Every other ``clk`` flop has a synchronous reset from the synchronizer output,
-except the held data word of a crossing, which must stay stable under a capture. While ``rst_n``
-is low, and until a valid membership copy has arrived from the APB domain, the block behaves as
+two edges. Valid bits, pointers, counters, state machines, the error log and the response
+registers have a synchronous reset from the synchronizer output. Flops that hold only data, or
+the state of a slot that is written whenever the slot is allocated, have no reset (section 5.2),
+and every read of them is qualified by a valid bit, a count or a pointer that the reset clears.
+The held data word of a crossing has no reset either, because it must stay stable under a
+capture. While ``rst_n`` is low, and until a valid membership copy has arrived from the APB domain, the block behaves as
 below.
 
 - ``cN_req_ready``, ``cN_rsp_valid``, ``cN_smem_rd_valid``, ``cN_smem_wr_valid`` and
@@ -231,9 +234,9 @@ because it takes only copies whose VALID bit is set, and the errors it sees mean
 and reported once the APB domain is out of reset. An APB access started in the first ``pclk``
 cycle after ``preset_n`` rises waits for ``apb_pready`` and is then performed normally.
 
-Every clock gate's enable includes its domain's reset, and valid bits, pointers and counters
-are never on a gated clock, so a reset reaches every flop of its domain. The full statement of
-both cases is in the interface specification, section 9.
+Valid bits, pointers and counters are never on a gated clock, and a clock gate in front of
+registers with a reset has the reset in its enable, so a reset reaches every flop that needs
+one. The full statement of both cases is in the interface specification, section 9.
 
 4. Memory contract and ordering
 ===============================
@@ -304,10 +307,34 @@ chains are stitched.
 5.2 Clock gating
 ----------------
 
-Clock gates are inferred from the load enables of flit, operand, data and ROB-state registers
-and instantiated through ``dsmem_clock_gate``, which holds the kit's integrated clock gate.
-Every enable includes the domain's synchronous reset, and valid bits, pointers and counters are
-not gated.
+Clock gates are inferred from the load enables of registers that load rarely and hold
+otherwise, and instantiated through ``dsmem_clock_gate``, which holds the kit's integrated clock
+gate. The registers on gated clocks are listed below. Only the ROB's response register and the
+error log's details have a reset, which their gates' enables include. Valid bits, pointers and
+counters are not gated.
+
+==========================  ===========================================  =================
+Unit                        Registers                                    Gates per unit
+==========================  ===========================================  =================
+Request port (req_in)       Port buffer entries, crossbar input flit     3
+Request table (reqtab)      Completion status and word                   1
+ROB                         Tag of each slot, status and done of each    130
+                            slot, bypass word, response register
+Target                      Queue head and entries, operand buffer,      26
+                            slot data, slot transaction and core,
+                            read address, write register, last atomic
+                            word
+Crossbars                   Output flits                                 8 each
+Error log                   Details of a request error                   1
+==========================  ===========================================  =================
+
+A ROB slot's status and done bits share one gate, opened when the slot is allocated or
+completed. A slot is never allocated and completed in the same cycle, and a done bit is read
+only for the head slot while the count shows that slot allocated. In release 1.0 every gate's
+enable included the reset and only the tags and data were gated. Release 1.1 removed the resets
+that no read needs, which also removed a gate before each data pin, and moved the ROB's status
+and done bits and the target's slot and address fields onto gated clocks, which removed their
+hold multiplexers.
 
 6. Floorplan
 ============

@@ -391,7 +391,7 @@ module dsmem
   logic [NUM_CORES-1:0]                 request_flit_grant;
 
   logic [NUM_CORES-1:0]                 target_in_valid;
-  request_flit_t [NUM_CORES-1:0]        target_in_flit;
+  request_flit_t [NUM_CORES-1:0]        target_in_flit_inverted;
   logic [NUM_CORES-1:0]                 target_in_credit;
 
   logic [NUM_CORES-1:0]                 response_flit_valid;
@@ -400,7 +400,7 @@ module dsmem
   logic [NUM_CORES-1:0]                 response_flit_grant;
 
   logic [NUM_CORES-1:0]                 table_response_valid;
-  response_flit_t [NUM_CORES-1:0]       table_response;
+  response_flit_t [NUM_CORES-1:0]       table_response_inverted;
 
   logic [NUM_CORES-1:0]                 request_error_valid;
   logic [NUM_CORES-1:0][1:0]            request_error_kind;
@@ -470,7 +470,7 @@ module dsmem
       .alloc_entry         (table_alloc_entry),
       .write_count_nonzero (table_write_count),
       .response_valid      (table_response_valid[n]),
-      .response            (table_response[n]),
+      .response_inverted   (table_response_inverted[n]),
       .complete_valid      (complete_valid),
       .complete_slot       (complete_slot),
       .complete_status     (complete_status),
@@ -507,7 +507,7 @@ module dsmem
       .test_enable   (scan_en),
       .port_open     (port_open),
       .in_valid      (target_in_valid[n]),
-      .in_flit       (target_in_flit[n]),
+      .in_flit_inverted (target_in_flit_inverted[n]),
       .in_credit     (target_in_credit[n]),
       .smem_rd_valid (smem_rd_valid[n]),
       .smem_rd_ready (smem_rd_ready[n]),
@@ -542,7 +542,7 @@ module dsmem
     .in_flit     (request_flit),
     .in_grant    (request_flit_grant),
     .out_valid   (target_in_valid),
-    .out_flit    (target_in_flit),
+    .out_flit_inverted (target_in_flit_inverted),
     .out_credit  (target_in_credit)
   );
 
@@ -560,7 +560,7 @@ module dsmem
     .in_flit     (response_flit),
     .in_grant    (response_flit_grant),
     .out_valid   (table_response_valid),
-    .out_flit    (table_response),
+    .out_flit_inverted (table_response_inverted),
     .out_credit  ('0)
   );
 

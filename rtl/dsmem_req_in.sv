@@ -137,7 +137,7 @@ module dsmem_req_in
     logic        entry_clk;
     port_entry_t entry;
 
-    assign load_enable = (accept & (write_pointer_q == 1'(index))) | ~reset_n;
+    assign load_enable = accept & (write_pointer_q == 1'(index));
 
     dsmem_clock_gate u_gate (
       .clk         (clk),
@@ -147,11 +147,7 @@ module dsmem_req_in
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!reset_n) begin
-        entry <= '0;
-      end else begin
-        entry <= incoming;
-      end
+      entry <= incoming;
     end
 
     assign entry_q[index] = entry;
@@ -239,7 +235,7 @@ module dsmem_req_in
   assign flit_next.mask   = head.mask;
   assign flit_next.data   = head.data;
 
-  assign flit_enable = flit_load | ~reset_n;
+  assign flit_enable = flit_load;
 
   dsmem_clock_gate u_flit_gate (
     .clk         (clk),
@@ -249,11 +245,7 @@ module dsmem_req_in
   );
 
   always_ff @(posedge flit_clk) begin
-    if (!reset_n) begin
-      flit_q <= '0;
-    end else begin
-      flit_q <= flit_next;
-    end
+    flit_q <= flit_next;
   end
 
   // The source field is the constant core number and takes no flops

@@ -19,7 +19,7 @@ module dsmem_reqtab
 
   // Response lookup
   input  logic                 response_valid,
-  input  response_flit_t       response,
+  input  response_flit_t       response_inverted,
 
   // Completion to the reorder buffer
   output logic                 complete_valid,
@@ -30,6 +30,10 @@ module dsmem_reqtab
 
   localparam int ENTRY_BITS = $bits(table_entry_t);
   localparam int COUNT_BITS = $clog2(TXN_COUNT + 1);
+
+  response_flit_t response;
+
+  assign response = ~response_inverted;
 
   function automatic logic counts_as_write(input logic [3:0] opcode);
     return (opcode == OP_WRITE) | is_atomic(opcode);
@@ -116,9 +120,9 @@ module dsmem_reqtab
   logic                 stage_enable;
   logic                 stage_clk;
   logic [1:0]           complete_status_q;
-  logic [DATA_BITS-1:0] complete_data_q;
+  logic [DATA_BITS-1:0] complete_data_inverted_q;
 
-  assign stage_enable = response_valid | ~reset_n;
+  assign stage_enable = response_valid;
 
   dsmem_clock_gate u_stage_gate (
     .clk         (clk),
@@ -127,14 +131,11 @@ module dsmem_reqtab
     .gated_clk   (stage_clk)
   );
 
+  // The word is stored inverted, so that the crossbar register's inverted
+  // output loads it and its own inverted output drives the macros.
   always_ff @(posedge stage_clk) begin
-    if (!reset_n) begin
-      complete_status_q <= '0;
-      complete_data_q   <= '0;
-    end else begin
-      complete_status_q <= response.status;
-      complete_data_q   <= response.data;
-    end
+    complete_status_q        <= response.status;
+    complete_data_inverted_q <= response_inverted.data;
   end
 
   always_ff @(posedge clk) begin
@@ -148,7 +149,7 @@ module dsmem_reqtab
   assign complete_valid  = complete_valid_q;
   assign complete_slot   = lookup_entry.slot;
   assign complete_status = complete_status_q;
-  assign complete_data   = complete_data_q;
+  assign complete_data   = ~complete_data_inverted_q;
 
   // ----------------------------------------------------------------------
   // Count of outstanding writes and atomics

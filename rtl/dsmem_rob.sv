@@ -88,48 +88,48 @@ module dsmem_rob
 
   assign alloc_stored_status = (alloc_done & (alloc_status == STATUS_OK)) ? STORED_OK_ZERO : alloc_status;
 
-  // Tags, one clock gate per slot
-  for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_tag
-    logic                tag_enable;
+  // One clock gate for the tag and one for status and done in each slot.
+  // None of them has a reset: allocation writes all three, and the head
+  // slot is read only while the count shows it allocated.
+  for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_slot
+    logic                alloc_here;
+    logic                complete_here;
     logic                tag_clk;
+    logic                state_clk;
     logic [TAG_BITS-1:0] tag_q;
+    logic [1:0]          status_q;
+    logic                done_q;
 
-    assign tag_enable = (alloc & (tail_q == SLOT_BITS'(slot))) | ~reset_n;
+    assign alloc_here    = alloc & (tail_q == SLOT_BITS'(slot));
+    assign complete_here = complete_valid & (complete_slot == SLOT_BITS'(slot));
 
-    dsmem_clock_gate u_gate (
+    dsmem_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (tag_enable),
+      .enable      (alloc_here),
       .test_enable (test_enable),
       .gated_clk   (tag_clk)
     );
 
     always_ff @(posedge tag_clk) begin
-      if (!reset_n) begin
-        tag_q <= '0;
-      end else begin
-        tag_q <= alloc_tag;
-      end
+      tag_q <= alloc_tag;
     end
 
-    assign slot_tag[slot] = tag_q;
-  end
+    // A slot is never allocated and completed in the same cycle
+    dsmem_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (alloc_here | complete_here),
+      .test_enable (test_enable),
+      .gated_clk   (state_clk)
+    );
 
-  // Status and done. Allocation rewrites both, so a delivered slot needs
-  // no clearing.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot_status_q <= '{default: '0};
-      slot_done_q   <= '0;
-    end else begin
-      if (alloc) begin
-        slot_status_q[tail_q] <= alloc_stored_status;
-        slot_done_q[tail_q]   <= alloc_done;
-      end
-      if (complete_valid) begin
-        slot_status_q[complete_slot] <= complete_status;
-        slot_done_q[complete_slot]   <= 1'b1;
-      end
+    always_ff @(posedge state_clk) begin
+      status_q <= complete_here ? complete_status : alloc_stored_status;
+      done_q   <= complete_here | alloc_done;
     end
+
+    assign slot_tag[slot]      = tag_q;
+    assign slot_status_q[slot] = status_q;
+    assign slot_done_q[slot]   = done_q;
   end
 
   // ----------------------------------------------------------------------
@@ -217,7 +217,7 @@ module dsmem_rob
     end
   end
 
-  assign bypass_enable = (stage_take & complete_valid) | ~reset_n;
+  assign bypass_enable = stage_take & complete_valid;
 
   dsmem_clock_gate u_bypass_gate (
     .clk         (clk),
@@ -227,11 +227,7 @@ module dsmem_rob
   );
 
   always_ff @(posedge bypass_clk) begin
-    if (!reset_n) begin
-      bypass_data_q <= '0;
-    end else begin
-      bypass_data_q <= complete_data;
-    end
+    bypass_data_q <= complete_data;
   end
 
   assign stage_data = stage_bypass_q ? bypass_data_q : {high_read_data, low_read_data};
@@ -240,11 +236,13 @@ module dsmem_rob
   // Response register
   // ----------------------------------------------------------------------
 
+  // Tag and data are stored inverted. The kit's scan flops have only an
+  // inverted output, which then drives the port without an inverter.
   logic                 rsp_enable;
   logic                 rsp_clk;
   logic [1:0]           rsp_status_q;
-  logic [TAG_BITS-1:0]  rsp_tag_q;
-  logic [DATA_BITS-1:0] rsp_data_q;
+  logic [TAG_BITS-1:0]  rsp_tag_inverted_q;
+  logic [DATA_BITS-1:0] rsp_data_inverted_q;
   logic                 stage_zero;
 
   assign stage_zero = (stage_status_q != STATUS_OK);
@@ -259,13 +257,13 @@ module dsmem_rob
 
   always_ff @(posedge rsp_clk) begin
     if (!reset_n) begin
-      rsp_status_q <= '0;
-      rsp_tag_q    <= '0;
-      rsp_data_q   <= '0;
+      rsp_status_q        <= '0;
+      rsp_tag_inverted_q  <= '1;
+      rsp_data_inverted_q <= '1;
     end else begin
-      rsp_status_q <= (stage_status_q == STORED_OK_ZERO) ? STATUS_OK : stage_status_q;
-      rsp_tag_q    <= stage_tag_q;
-      rsp_data_q   <= stage_zero ? '0 : stage_data;
+      rsp_status_q        <= (stage_status_q == STORED_OK_ZERO) ? STATUS_OK : stage_status_q;
+      rsp_tag_inverted_q  <= ~stage_tag_q;
+      rsp_data_inverted_q <= stage_zero ? '1 : ~stage_data;
     end
   end
 
@@ -279,8 +277,8 @@ module dsmem_rob
 
   assign rsp_valid  = rsp_full_q & port_open;
   assign rsp_status = rsp_status_q;
-  assign rsp_tag    = rsp_tag_q;
-  assign rsp_data   = rsp_data_q;
+  assign rsp_tag    = ~rsp_tag_inverted_q;
+  assign rsp_data   = ~rsp_data_inverted_q;
 
   // ----------------------------------------------------------------------
   // Assertions
@@ -288,6 +286,7 @@ module dsmem_rob
 
   assert property (@(posedge clk) disable iff (!reset_n) alloc |-> free_q);
   assert property (@(posedge clk) disable iff (!reset_n) complete_valid |-> ~slot_done_q[complete_slot]);
+  assert property (@(posedge clk) disable iff (!reset_n) alloc & complete_valid |-> complete_slot != tail_q);
   assert property (@(posedge clk) disable iff (!reset_n) complete_valid |-> ({1'b0, SLOT_BITS'(complete_slot - head_q)} < count_q));
 
 endmodule

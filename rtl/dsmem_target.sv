@@ -15,7 +15,7 @@ module dsmem_target
 
   // Request crossbar output
   input  logic                  in_valid,
-  input  request_flit_t         in_flit,
+  input  request_flit_t         in_flit_inverted,
   output logic                  in_credit,
 
   // Shared-memory port
@@ -85,6 +85,10 @@ module dsmem_target
     return lanes;
   endfunction
 
+  request_flit_t in_flit;
+
+  assign in_flit = ~in_flit_inverted;
+
   // Port handshakes
   logic rd_valid;
   logic wr_valid;
@@ -140,7 +144,7 @@ module dsmem_target
 
   dsmem_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load || !reset_n),
+    .enable      (head_load),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
@@ -162,18 +166,21 @@ module dsmem_target
   for (genvar i = 0; i < QUEUE_BACK; i++) begin : g_back
     dsmem_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((back_push && back_write == 2'(i)) || !reset_n),
+      .enable      (back_push && back_write == 2'(i)),
       .test_enable (test_enable),
       .gated_clk   (back_clk[i])
     );
 
-    request_flit_t entry;
+    // Stored inverted: the kit's scan flops have only an inverted output,
+    // so the crossbar register loads the entry and the entry loads the
+    // head register with no inverter between them.
+    request_flit_t entry_inverted;
 
     always_ff @(posedge back_clk[i]) begin
-      entry <= in_flit;
+      entry_inverted <= in_flit_inverted;
     end
 
-    assign back[i] = entry;
+    assign back[i] = ~entry_inverted;
   end
 
   // ----------------------------------------------------------------------
@@ -269,16 +276,27 @@ module dsmem_target
   assign issue_write  = issue && head_write;
   assign issue_atomic = issue && head_atomic;
 
+  logic last_clk;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_valid <= 1'b0;
-      last_word  <= '0;
     end else if (issue_atomic) begin
       last_valid <= 1'b1;
-      last_word  <= head.word;
     end else if (issue_write) begin
       last_valid <= 1'b0;
     end
+  end
+
+  dsmem_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (issue_atomic),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_word <= head.word;
   end
 
   // ----------------------------------------------------------------------
@@ -289,17 +307,16 @@ module dsmem_target
   slot_index_t return_read;
   slot_index_t return_write;
   slot_index_t landing_slot;
+  logic        read_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rd_valid     <= 1'b0;
-      rd_addr      <= '0;
       return_read  <= '0;
       return_write <= '0;
     end else begin
       if (issue_read) begin
         rd_valid     <= 1'b1;
-        rd_addr      <= head.word;
         return_write <= next_slot(return_write);
       end else if (rd_accept) begin
         rd_valid <= 1'b0;
@@ -308,6 +325,17 @@ module dsmem_target
         return_read <= next_slot(return_read);
       end
     end
+  end
+
+  dsmem_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue_read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_addr <= head.word;
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_return
@@ -369,7 +397,7 @@ module dsmem_target
 
     dsmem_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push || !reset_n),
+      .enable      (push),
       .test_enable (test_enable),
       .gated_clk   (operand_clk[i])
     );
@@ -379,15 +407,16 @@ module dsmem_target
     logic [LANE_COUNT-1:0] lanes;
     logic                  forwarded;
     slot_index_t           slot;
-    logic [DATA_BITS-1:0]  data;
+    logic [DATA_BITS-1:0]  data_inverted;
 
+    // The data word is stored inverted, as the write data register is
     always_ff @(posedge operand_clk[i]) begin
-      word      <= head.word;
-      opcode    <= head.opcode;
-      lanes     <= mask_lanes(head.mask);
-      forwarded <= hit;
-      slot      <= slot_tail;
-      data      <= head.data;
+      word          <= head.word;
+      opcode        <= head.opcode;
+      lanes         <= mask_lanes(head.mask);
+      forwarded     <= hit;
+      slot          <= slot_tail;
+      data_inverted <= ~head.data;
     end
 
     assign operand_word[i]    = word;
@@ -395,7 +424,7 @@ module dsmem_target
     assign operand_lanes[i]   = lanes;
     assign operand_forward[i] = forwarded;
     assign operand_slot[i]    = slot;
-    assign operand_data[i]    = data;
+    assign operand_data[i]    = ~data_inverted;
   end
 
   // ----------------------------------------------------------------------
@@ -557,22 +586,15 @@ module dsmem_target
   logic [MASK_BITS-1:0] wr_mask;
   slot_index_t          wr_slot;
   logic                 wr_clk;
+  logic [DATA_BITS-1:0] wr_data_inverted;
 
   // The selects use alu_ready, which rules out a plain write in the same
   // cycle, so the port handshakes reach only the enables.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      wr_valid  <= 1'b0;
-      wr_atomic <= 1'b0;
-      wr_addr   <= '0;
-      wr_mask   <= '0;
-      wr_slot   <= '0;
+      wr_valid <= 1'b0;
     end else if (issue_write || alu_fire) begin
-      wr_valid  <= !alu_ready || alu_last;
-      wr_atomic <= alu_ready;
-      wr_addr   <= alu_ready ? alu_word : head.word;
-      wr_mask   <= alu_ready ? lane_bytes(alu_lanes) : head.mask;
-      wr_slot   <= alu_ready ? alu_slot : slot_tail;
+      wr_valid <= !alu_ready || alu_last;
     end else if (wr_accept) begin
       wr_valid <= 1'b0;
     end
@@ -580,14 +602,22 @@ module dsmem_target
 
   dsmem_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (issue_write || alu_fire || !reset_n),
+    .enable      (issue_write || alu_fire),
     .test_enable (test_enable),
     .gated_clk   (wr_clk)
   );
 
+  // The data is stored inverted, so that the head register's inverted
+  // output loads it and its own inverted output drives the port.
   always_ff @(posedge wr_clk) begin
-    wr_data <= alu_ready ? alu_result : head.data;
+    wr_atomic        <= alu_ready;
+    wr_addr          <= alu_ready ? alu_word : head.word;
+    wr_mask          <= alu_ready ? lane_bytes(alu_lanes) : head.mask;
+    wr_slot          <= alu_ready ? alu_slot : slot_tail;
+    wr_data_inverted <= alu_ready ? ~alu_result : ~head.data;
   end
+
+  assign wr_data = ~wr_data_inverted;
 
   assign smem_wr_valid = wr_valid && port_open;
   assign smem_wr_addr  = wr_addr;
@@ -642,21 +672,30 @@ module dsmem_target
         slot_valid[i]   <= 1'b0;
         slot_ready[i]   <= 1'b0;
         slot_waiting[i] <= 1'b0;
-        slot_atomic[i]  <= 1'b0;
-        slot_txn[i]     <= '0;
-        slot_dest[i]    <= '0;
       end else begin
         slot_valid[i] <= slot_valid_next[i];
         slot_ready[i] <= slot_ready_next[i];
         if (slot_allocate[i]) begin
           slot_waiting[i] <= !head_write;
-          slot_atomic[i]  <= head_atomic;
-          slot_txn[i]     <= head.txn;
-          slot_dest[i]    <= head.source;
         end else if (slot_land[i]) begin
           slot_waiting[i] <= 1'b0;
         end
       end
+    end
+
+    logic allocate_clk;
+
+    dsmem_clock_gate u_allocate_gate (
+      .clk         (clk),
+      .enable      (slot_allocate[i]),
+      .test_enable (test_enable),
+      .gated_clk   (allocate_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      slot_atomic[i] <= head_atomic;
+      slot_txn[i]    <= head.txn;
+      slot_dest[i]   <= head.source;
     end
 
     // Write responses carry zero data, which neither select gives. The
@@ -664,7 +703,7 @@ module dsmem_target
     // is neither a write slot nor the slot of the atomic at the ALU.
     dsmem_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_land[i] || slot_first[i] || (slot_acknowledge[i] && !wr_atomic) || !reset_n),
+      .enable      (slot_land[i] || slot_first[i] || (slot_acknowledge[i] && !wr_atomic)),
       .test_enable (test_enable),
       .gated_clk   (slot_clk[i])
     );

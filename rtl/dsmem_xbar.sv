@@ -21,7 +21,7 @@ module dsmem_xbar
 
   // Outputs
   output logic [NUM_CORES-1:0]             out_valid,
-  output logic [NUM_CORES-1:0][WIDTH-1:0]  out_flit,
+  output logic [NUM_CORES-1:0][WIDTH-1:0]  out_flit_inverted,
   // Credits are not used when CREDITS is 0
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_CORES-1:0]             out_credit
@@ -130,20 +130,18 @@ module dsmem_xbar
 
     dsmem_clock_gate u_flit_gate (
       .clk         (clk),
-      .enable      (load | ~reset_n),
+      .enable      (load),
       .test_enable (test_enable),
       .gated_clk   (flit_clk)
     );
 
     always_ff @(posedge flit_clk) begin
-      if (!reset_n) begin
-        flit_q <= '0;
-      end else begin
-        flit_q <= selected;
-      end
+      flit_q <= selected;
     end
 
-    assign out_flit[o] = flit_q;
+    // The flop's own inverted output leaves the crossbar, and the receiver
+    // stores it as it comes or inverts it where it decodes a field.
+    assign out_flit_inverted[o] = ~flit_q;
   end
 
 endmodule
