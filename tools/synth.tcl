@@ -63,7 +63,9 @@ puts "clock gates kept: [llength $clock_gates]"
 # Synthesis
 # ----------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# High effort also builds at medium and keeps the better: 110,685 against
+# 113,709 cells on the same RTL, and a later estimated path
+synthesize -effort high -stages $out_dir/stages
 
 report_results                 > $out_dir/results.rpt
 report_estimate -path_count 4  > $out_dir/estimate.rpt
