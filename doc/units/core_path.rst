@@ -18,7 +18,7 @@ The request port writes a two-entry buffer. ``req_ready`` is a register holding 
 will not be full after this edge and no fence is held", so it never depends on ``req_valid`` in
 the same cycle. ``port_open`` is ANDed onto it as the last gate. Each entry holds the request
 fields (173 bits) and the status of its checks (2 bits), and is on its own gated clock enabled
-by the transfer.
+by the transfer. The entries have no reset, and the entry count qualifies every read.
 
 With two entries the port takes one request per cycle while the stage behind it takes one per
 cycle. The second entry catches the request that arrives on the edge at which the registered
@@ -111,14 +111,18 @@ completion. The slot state is held in flops as listed below.
 ========  ====  ================================================================
 Field     Bits  Meaning
 ========  ====  ================================================================
-tag       8     Request tag, on one gated clock per slot
+tag       8     Request tag, on a gated clock per slot opened by the allocation
 status    2     Status, code 3 standing for OK with zero data
 done      1     Completed, set by a local completion or by ``complete_valid``
 ========  ====  ================================================================
 
 The zero-data flag is carried in the status. A local completion with status OK (a fence) is
 stored as code 3. Every code other than 0 delivers zero data, and code 3 is delivered as OK.
-Allocation rewrites status and done, so a delivered slot needs no clearing.
+Allocation rewrites status and done, so a delivered slot needs no clearing. Status and done
+share a second gated clock per slot, opened by the allocation or the completion of that slot,
+which never fall in the same cycle. None of the slot state has a reset. A done bit is read only
+for the head slot while the slot count shows it allocated, so an unknown value left by a reset
+is never read.
 
 ``free`` is a register holding "the slot count after this edge is below 64", and ``free_slot``
 is the tail pointer. A slot is freed when its response leaves the slot state for the delivery
@@ -153,11 +157,21 @@ pointer and the slot count.
 4. Reset and clock gating
 =========================
 
-``reset_n`` is the synchronous reset of the core domain. Every flop is reset. Valid bits,
-pointers, counts, the free list and the done flags are on ``clk``. The gated registers are the
-port buffer entries, the flit register, the completion stage, the ROB tags, the bypass register
-and the response register. Each gate is a ``dsmem_clock_gate`` whose enable includes
-``!reset_n``, with ``test_enable`` from ``scan_en``.
+``reset_n`` is the synchronous reset of the core domain. Valid bits, pointers, counts, the
+free list, the delivery stage and the response register are reset, and all but the response
+register are on ``clk``. The gated registers are the port buffer entries, the flit register,
+the completion stage, the ROB's tags, status and done bits, the bypass register and the
+response register. Each gate is a ``dsmem_clock_gate`` with ``test_enable`` from ``scan_en``.
+Only the response register has a reset, and only its gate's enable includes ``!reset_n``.
+The other gated registers hold data or slot state, which a valid bit, a count or a pointer
+qualifies.
+
+The completion word of the request table, the ROB's bypass word and the response tag and data
+are stored inverted or true so that each register loads the kit flop's inverted output of the
+one before it: the crossbar hands over its flop's inverted output, the completion word stores
+it as it comes, the bypass register loads the completion word's inverted output, which is the
+word itself, and the response register stores the complement, so that its inverted output
+drives the port.
 
 After a reset the ROB is empty, the delivery stage and the response register are empty, and
 every table entry is free. Responses waiting before the reset are never delivered. The macros

@@ -41,7 +41,9 @@ the grant as the transfer of its flit and may offer the next flit in the followi
 
 The grant also selects the multiplexer input, and the output register takes the selected flit
 on the same edge. ``out_valid`` is a flop of its own, and the flit register is on a clock gate
-whose enable is "some input granted, or reset".
+whose enable is "some input granted". The flit register has no reset, since ``out_valid``
+qualifies it, and the crossbar hands on the flop's inverted output (``out_flit_inverted``),
+which the receivers store as it comes or invert where they decode a field.
 
 This path is the longest single-cycle path of the block. Its logic is the destination decode
 (two gate levels), the arbitration (three levels), the final AND and the grant OR (two levels).
@@ -173,7 +175,8 @@ request when it sees the acknowledge, and the next word can be loaded once the a
 fallen.
 
 The held word is stable from the load until the acknowledge has fallen, which is after the
-capture. Its register has no reset, unlike every other register of the block. A source reset
+capture. Its register has no reset, unlike every other register of the fabric units but the
+crossbars' output flits. A source reset
 clears the request, but the destination can still see the request for up to two of its cycles
 and capture the word. Clearing the word in that reset would change it under the capture, which
 was seen in simulation in about one source reset in three during traffic. The destination takes
@@ -246,10 +249,10 @@ simulations read the kit's cell model from the platform folder.
 6.2 Reset of each domain
 ------------------------
 
-Every flop other than the reset synchronizers and the held word of the handshake has a
-synchronous reset from its domain's synchronizer output. Every clock gate's enable includes the
-reset, so the gated registers are reset too. The effect of each reset on the fabric units is
-given below.
+Every flop other than the reset synchronizers, the held word of the handshake and the
+crossbars' output flits has a synchronous reset from its domain's synchronizer output. The
+error log's clock gate includes the reset in its enable, so its details are reset too. The
+effect of each reset on the fabric units is given below.
 
 ==================  ====================================  ====================================
 Unit                ``rst_n``                             ``preset_n``

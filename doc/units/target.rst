@@ -287,11 +287,22 @@ The model does not cover the items below.
 =========================
 
 ``reset_n`` clears every valid bit, pointer and counter, so all requests in flight are dropped,
-and the crossbar starts again with four credits. The target queue entries, the operand entries,
-the response data and the write data are on clock gates whose enable includes ``!reset_n``. All
-other flops have a synchronous reset, including the write address and mask, so no valid, address
-or mask at the port is unknown after reset. ``port_open`` gates ``smem_rd_valid`` and ``smem_wr_valid`` as the last
-gate and qualifies ``smem_rvalid``.
+and the crossbar starts again with four credits. The registers that hold only data are on
+clock gates that open on a load, and have no reset, because a valid bit qualifies every read of
+them. These are the queue head and entries, the operand entries, the response slots' data,
+transaction and core, the read address, the write register (data, address, mask, slot and
+atomic flag) and the word of the last atomic. The read and write addresses, the mask and the
+write data at the port may therefore be unknown after a reset until the first transfer on their
+channel, while ``smem_rd_valid`` and ``smem_wr_valid`` are low. All other flops have a
+synchronous reset. ``port_open`` gates ``smem_rd_valid`` and ``smem_wr_valid`` as the last gate
+and qualifies ``smem_rvalid``.
+
+The queue entries, the operand data and the write data store the complement of their value.
+The kit's scan flops have only an inverted output, so the crossbar's inverted output loads the
+entries, the entries' inverted output is the flit again for the head multiplexer, the head's
+inverted output loads the operand data and the write data, and the write data's inverted output
+drives ``smem_wr_data``, all without an inverter. Only the head multiplexer's crossbar input
+needs one, since the head takes the flit from the crossbar and from an entry.
 
 8. Timing
 =========
