@@ -614,7 +614,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+flow_repair_hold $repair_hold_margin
 
 padding_apply
 detailed_placement

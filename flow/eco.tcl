@@ -122,7 +122,7 @@ proc eco_round {} {
     repair_timing -setup -setup_margin $::eco_setup_margin
   }
   if {$hold} {
-    repair_timing -hold -hold_margin $::eco_hold_margin
+    flow_repair_hold $::eco_hold_margin
   }
   padding_apply
   detailed_placement

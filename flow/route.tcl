@@ -92,7 +92,7 @@ route_figures global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+flow_repair_hold $route_hold_margin
 padding_apply
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_repaired.rpt]

@@ -116,6 +116,13 @@ set place_seed              1
 set place_grant_registers   {u_request_xbar.g_arbiter* u_response_xbar.g_arbiter*}
 
 # ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+set hold_buffer_cells       {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_barred_cells       {*/BUF* */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 

@@ -59,8 +59,12 @@ proc flow_constraints {} {
   set_layer_rc -layer M8 -resistance $::grid_m8_resistance
   set_layer_rc -layer M9 -resistance $::grid_m9_resistance
 
-  # Scan flops and clock gates stand in the netlist from the floorplan on,
-  # so repair may size them; synthesis alone keeps them out
+  flow_dont_use
+}
+
+# Scan flops and clock gates stand in the netlist from the floorplan on,
+# so repair may size them; synthesis alone keeps them out
+proc flow_dont_use {} {
   set dont_use {}
   foreach pattern $::env(DONT_USE_CELLS) {
     if {$pattern ni {SDF* ICG*}} {
@@ -68,6 +72,21 @@ proc flow_constraints {} {
     }
   }
   set_dont_use $dont_use
+}
+
+# Hold repair takes only the kit's two slowest hold buffers, which the
+# dont-use list bars with the other small cells. One HB3 or HB4 delays a
+# path at the fast corner as much as two to three BUFx3, so a short path
+# takes one cell where it took a chain; given the others too, the repair
+# takes the smallest, which is no slower than a BUFx3.
+proc flow_repair_hold {margin} {
+  set hold_cells  [get_lib_cells $::hold_buffer_cells]
+  set other_cells [get_lib_cells $::hold_barred_cells]
+  set_dont_use   $other_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $other_cells
+  flow_dont_use
 }
 
 # Needs the tracks, so the floorplan calls it once they are made
