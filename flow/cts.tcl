@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach part {padding reports} {
+foreach part {padding reports scan_tree} {
   source [file join $flow_dir $part.tcl]
 }
 
@@ -178,41 +178,12 @@ proc gate_groups {iterms} {
                  [gate_groups [lrange $sorted $half end]]]
 }
 
-# True when a net carries scan_en itself: back to the port there are only
-# buffers and an even number of inverters
-proc gate_true_enable {net} {
-  set inverted 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $::scan_enable_port} {
-        return [expr {$inverted % 2 == 0}]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
-      incr inverted
-    } elseif {![string match BUF* $master]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # Synthesis gives each enable one gate of the smallest size, up to 185
 # registers on it, which would take three buffer levels behind the gate.
 # Each gate is copied once for every group of nearby registers, so that a
 # copy of the given size drives its group with no buffer. The copies share
-# the enable and the test enable, so the registers see the same clock.
+# the enable and the test enable, so the registers see the same clock. The
+# scan enable tree below takes their test enables by location.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -232,31 +203,17 @@ foreach gate $gates {
   set groups [gate_groups $loads]
 
   # The gate keeps the first group and moves to it, each copy takes one of
-  # the others; each stands at the centre of its registers. The test
-  # enable comes from the scan enable net of one of the group's registers,
-  # which runs close by, rather than from the gate's own net, which would
-  # reach across the slice.
+  # the others; each stands at the centre of its registers
   set index 0
   foreach group $groups {
-    set test_enable [[$gate findITerm SE] getNet]
-    foreach iterm $group {
-      set pin [[$iterm getInst] findITerm SE]
-      if {$pin ne "NULL" && [gate_true_enable [$pin getNet]]} {
-        set test_enable [$pin getNet]
-        break
-      }
-    }
     if {$index == 0} {
       set cell $gate
-      [$cell findITerm SE] disconnect
-      [$cell findITerm SE] connect $test_enable
     } else {
       set name "[$gate getName]_copy_$index"
       set cell [odb::dbInst_create $block [flow_master $gate_master] $name]
-      foreach pin {CLK ENA} {
+      foreach pin {CLK ENA SE} {
         [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      [$cell findITerm SE] connect $test_enable
       set net [odb::dbNet_create $block "${name}_net"]
       $net setSigType CLOCK
       [$cell findITerm GCLK] connect $net
@@ -563,6 +520,36 @@ flow_figure clock_mean_clk_ps [format %.1f $clock_mean_clk]
 flow_figure clock_mean_pclk_ps [format %.1f [clock_mean pclk]]
 
 # ----------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------
+
+# The placement's repair buffers scan_en with no plan, and the gate copies
+# add their test enables to it. The tree is built anew over every pin that
+# the port reaches: a buffer at the centre of each group of nearby pins,
+# the same a level up, and a root buffer at the port.
+lassign [scan_tree_network] scan_nets scan_cells scan_loads
+flow_figure scan_enable_loads [llength $scan_loads]
+flow_figure scan_enable_cells_removed [llength $scan_cells]
+scan_tree_clear $scan_nets $scan_cells $scan_loads
+set scan_buffers [scan_tree_build $scan_loads]
+
+# The constraints hold scan_en constant, which leaves its nets without
+# wire estimates and slews, so it switches while the tree is sized
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+flow_figure scan_enable_sizing_rounds [scan_tree_size $scan_buffers]
+set_case_analysis 0 [get_ports $scan_enable_port]
+flow_figure scan_enable_buffers [llength $scan_buffers]
+
+# Repair would fold the tree into its own buffering
+foreach inst $scan_buffers {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+[[$block findBTerm $scan_enable_port] getNet] setDoNotTouch 1
+global_connect
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
@@ -590,14 +577,6 @@ foreach bterm [$block getBTerms] {
     $cell setDoNotTouch 1
   }
 }
-
-# The constraints hold scan_en constant, which leaves its nets without
-# wire estimates and its slew unrepaired, though its tree now also reaches
-# every gate copy. It switches for one repair of its slew and load.
-unset_case_analysis [get_ports $scan_enable_port]
-estimate_parasitics -placement
-repair_design
-flow_figure scan_enable_slew_misses [sta::max_slew_violation_count]
 
 # Port budgets count from the mean clock arrival, which the constraints
 # take from the built tree

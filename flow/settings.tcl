@@ -104,6 +104,16 @@ set scan_chain_max_length   1000
 set scan_enable_port        scan_en
 set scan_band_height        2.16
 
+# Scan enable tree of the clock tree stage: pins and span (um) of a group
+# at each level from the loads up, buffer sizes from the smallest, the
+# slew that sizing aims at (ps, slow corner, placement estimate) and the
+# longest branch without a repeater (um)
+set scan_tree_levels        {{40 20} {12 60} {12 150}}
+set scan_tree_buffers       {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                             BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set scan_tree_slew_target   120
+set scan_tree_segment       80
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
