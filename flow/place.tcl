@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach part {scan padding} {
+foreach part {scan scan_tree padding} {
   source [file join $flow_dir $part.tcl]
 }
 

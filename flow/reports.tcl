@@ -55,6 +55,35 @@ proc report_group_slack {group} {
   return [list [format %.3f $worst] [format %.3f $total] $ends]
 }
 
+# Worst slews at the loads and buffer inputs of the scan enable, slow
+# corner, in ps. Both modes hold scan_en constant, so it switches for the
+# reading.
+proc report_scan_enable {} {
+  lassign [scan_tree_network] nets cells loads
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set slews {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend slews [list $name [get_property [get_pins $name] slew_max]]
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+
+  set slews  [lsort -real -decreasing -index 1 $slews]
+  set handle [open [file join $::stage_dir scan_enable.rpt] w]
+  puts $handle [format "%-64s %10s" "Pin of the scan enable" "Slew (ps)"]
+  foreach item [lrange $slews 0 19] {
+    puts $handle [format "%-64s %10.1f" {*}$item]
+  }
+  close $handle
+  flow_figure scan_enable_cells [llength $cells]
+  flow_figure scan_enable_worst_slew_ps [format %.1f [lindex $slews 0 1]]
+  flow_figure scan_enable_worst_slew_pin [lindex $slews 0 0]
+}
+
 proc report_stage_timing {} {
   set dir $::stage_dir
 
@@ -97,4 +126,6 @@ proc report_stage_timing {} {
   }
   flow_figure cell_area_um2 [format %.1f [expr {$area / double([[flow_block] getDbUnitsPerMicron]) ** 2}]]
   flow_figure instances [llength [[flow_block] getInsts]]
+
+  report_scan_enable
 }

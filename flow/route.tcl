@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach part {padding reports} {
+foreach part {padding reports scan_tree} {
   source [file join $flow_dir $part.tcl]
 }
 
