@@ -683,7 +683,10 @@ module dsmem_target
       end
     end
 
-    logic allocate_clk;
+    logic                 allocate_clk;
+    logic                 atomic;
+    logic [TXN_BITS-1:0]  txn;
+    logic [CORE_BITS-1:0] dest;
 
     dsmem_clock_gate u_allocate_gate (
       .clk         (clk),
@@ -693,10 +696,14 @@ module dsmem_target
     );
 
     always_ff @(posedge allocate_clk) begin
-      slot_atomic[i] <= head_atomic;
-      slot_txn[i]    <= head.txn;
-      slot_dest[i]   <= head.source;
+      atomic <= head_atomic;
+      txn    <= head.txn;
+      dest   <= head.source;
     end
+
+    assign slot_atomic[i] = atomic;
+    assign slot_txn[i]    = txn;
+    assign slot_dest[i]   = dest;
 
     // Write responses carry zero data, which neither select gives. The
     // selects leave out the late handshakes: a slot waiting for read data
