@@ -51,6 +51,8 @@ module dsmem_reqtab
   logic                  free_valid_q;
   logic [TXN_BITS-1:0]   free_txn_q;
 
+  // The mask is the reset, high whenever an entry can be written, so that
+  // the 46 mask pins need no tie cell each
   dsmem_ram_32x46 u_table (
     .clk           (clk),
     .read_enable   (response_valid),
@@ -59,7 +61,7 @@ module dsmem_reqtab
     .write_enable  (alloc),
     .write_address (free_txn_q),
     .write_data    (alloc_entry),
-    .write_mask    ({ENTRY_BITS{1'b1}})
+    .write_mask    ({ENTRY_BITS{reset_n}})
   );
 
   assign lookup_entry = lookup_word;

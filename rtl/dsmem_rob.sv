@@ -140,6 +140,10 @@ module dsmem_rob
   logic [HALF_BITS-1:0] low_read_data;
   logic [HALF_BITS-1:0] high_read_data;
 
+  // Every write is of the whole word. The mask is the reset, which is high
+  // whenever a write can happen, so that the 128 mask pins need no tie
+  // cell each.
+
   dsmem_ram_64x64 u_data_low (
     .clk           (clk),
     .read_enable   (read_head),
@@ -148,7 +152,7 @@ module dsmem_rob
     .write_enable  (complete_valid),
     .write_address (complete_slot),
     .write_data    (complete_data[HALF_BITS-1:0]),
-    .write_mask    ({HALF_BITS{1'b1}})
+    .write_mask    ({HALF_BITS{reset_n}})
   );
 
   dsmem_ram_64x64 u_data_high (
@@ -159,7 +163,7 @@ module dsmem_rob
     .write_enable  (complete_valid),
     .write_address (complete_slot),
     .write_data    (complete_data[DATA_BITS-1:HALF_BITS]),
-    .write_mask    ({HALF_BITS{1'b1}})
+    .write_mask    ({HALF_BITS{reset_n}})
   );
 
   // ----------------------------------------------------------------------
