@@ -80,7 +80,8 @@ Allocation never depends on the grant, and no separate skid register is needed.
 ================
 
 The table holds 32 entries of ``table_entry_t`` in one ``dsmem_ram_32x46``. The entry is written
-at allocation, at the index offered in ``free_txn``.
+at allocation, at the index offered in ``free_txn``, as a whole word under a write mask that is
+the unit's reset, as in the ROB.
 
 The free list is a 32-bit vector of spare entries plus the offered entry, held in the
 ``free_valid`` and ``free_txn`` registers and not in the vector. The next offer is the lowest
@@ -106,7 +107,8 @@ falls in the completion cycle, when the entry's opcode has been read from the ma
 
 The ROB has 64 slots, allocated in order at the tail and delivered in order from the head. Data
 is held in two ``dsmem_ram_64x64`` (bits 63:0 and 127:64), written at ``complete_slot`` by every
-completion. The slot state is held in flops as listed below.
+completion. Every write is of the whole word, and the write mask is the unit's reset, which is
+high whenever a write can happen, so that the mask pins need no tie cells. The slot state is held in flops as listed below.
 
 ========  ====  ================================================================
 Field     Bits  Meaning
