@@ -205,3 +205,107 @@ mid-transfer, one target stalled behind its credits, the pin counts per slice, t
 7-cycle paths, the port budgets, the insertion delay from the south-west corner (310 to 325 ps in
 LVT), the table and ROB sizes against 128 bytes a cycle, and static IR drop at an M9 pitch of
 30 um or less.
+
+Release 1.1
+===========
+
+Release 1.1 recovers area and power without changing the function, the outline, the pins or a
+sign-off target. Its plan was read against the requirements, the sign-off limits, the release
+1.0 testbench and records, the specification, the integration datasheet and the floorplan
+check, and the five findings below were fixed in the plan before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 29 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R11-1
+     - The floorplan check held the starting utilization at 46% plus or minus 1%, and release
+       1.0 reads 46.1%. Fewer cells at the fixed outline fall below 45%, so the check fails
+       although the outline is right.
+     - Serious
+     - The check holds the die and the core to the fixed outline and reports the utilization.
+       The reason is in the specification, section 6.5.
+     - Floorplan check on release 1.0's layout: pass, 46.13% reported. A copy with a changed
+       die area fails.
+   * - R11-2
+     - The port budgets assume that the cluster clocks its port registers one mean ``clk``
+       latency after the pin (300.6 ps at SS in release 1.0). A new clock tree moves it, and the
+       model check compares the block only with itself.
+     - Serious
+     - The sign-off's mean latency stays within 10 ps of release 1.0's, the port-register
+       skew within its limit, and the ten model arcs of release 1.1 are listed beside those
+       of 1.0 in the integration datasheet.
+     - Run r16: model arcs in the integration datasheet, section 11. The flow's mean latency
+       estimate is 312.1 ps against 305.5 ps; the sign-off's figure waits for the closure run
+   * - R11-3
+     - A target on total power rests on the register files' estimated views, which charge
+       every clock edge, and on the fixed 64 mW of the limits, so a cut of the total would come
+       almost wholly from gating register-file clocks.
+     - Serious
+     - The target is on the standard cells' power (logic, flops, clock buffers and gates), 10%
+       below release 1.0's in the same split. Register-file clocks are not gated.
+     - Runs r11, r12 and r16: the power split in the run record of r12 to r16, section 4
+   * - R11-4
+     - Fewer cells after synthesis can be paid back in layout: shorter paths into the data pins
+       ask the hold repair for buffers, and release 1.0's layout added 38,882 instances.
+     - Serious
+     - A second target on the final functional netlist's instances (at most 142,000), and the
+       hold buffers of each attempt recorded.
+     - Runs r12 to r16: hold buffers and instances of each layout in the run record, section
+       3; 140,236 instances in run r16
+   * - R11-5
+     - The testbench is locked, so a surviving mutant of changed RTL cannot be answered with a
+       new test, and a power-only enable's mutant may stay undecided.
+     - Serious
+     - Coverage and mutants run on every RTL change before its layout. Changes that remove
+       logic are preferred to ones that add logic whose effect no output shows, and each
+       survivor is recorded with the test that would catch it.
+     - Bench, coverage and mutants on every RTL change; two survivors recorded with their
+       tests in the run record, section 5
+
+The changes of the microarchitecture were read against the specification as each was made,
+before its layout.
+The reading found the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Finding
+     - Change
+     - Test or run
+   * - R11-6
+     - Specification sections 3.3, 3.4 and 5.2 said that every ``clk`` flop has a synchronous
+       reset and that every clock gate's enable includes the reset. Removing the resets of data
+       registers contradicts both.
+     - The sections list which registers have no reset and what qualifies their reads.
+     - ``+test=reset_core`` and ``+test=reuse``; the four-state reset check on the RTL and the
+       final netlist; gate-level runs from random starts (sign-off group gatesim)
+   * - R11-7
+     - The shared-memory address, mask and write data outputs of a core may be unknown after a
+       reset, which the interface specification did not allow for.
+     - Interface specification, section 9.1, says they are meaningful only while their
+       channel's valid is high. The response tag and data keep their reset.
+     - The testbench reads address and mask only at accepted transfers and data only in
+       enabled bytes; ``+test=reset_core``
+   * - R11-8
+     - Putting the ROB's done bits on clock gates breaks the rule that valid bits are never
+       gated. A done bit is read only for the head slot while the count shows it allocated,
+       and one gate per slot serves both writes only because a slot is never allocated and
+       completed in the same cycle.
+     - The specification (section 5.2) and the core path document say so, and an assertion in
+       the ROB checks that the two writes never meet in one slot.
+     - Every testbench run with assertions; the survivor of ``complete_here`` stuck at 1 in
+       the run record of r12 to r16, section 5
+   * - R11-9
+     - Registers that store the complement change the names and values that register-by-register
+       equivalence pairs.
+     - The RTL declares the complement, with ``_inverted`` in the name, so the netlist's
+       registers still equal the RTL's. No script or constraint names the renamed registers.
+     - Sign-off groups equiv and rtl; equivalence of the placed netlist with the RTL in CI
