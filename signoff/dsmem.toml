@@ -104,11 +104,11 @@ scheme = "qualified"
 from   = ["u_membership_cdc.held_data", "u_error_cdc.held_data"]
 reason = "held words: stable from the load until the acknowledge has fallen, and taken by the destination only in the first cycle in which it sees the synchronized request"
 
-# The last flop of the pclk chain depends on the stitching order, and
-# every pclk unit can hold it
+# The last flop of the pclk chain depends on the stitching order; every
+# entry of the list must name a crossing, so only the APB unit is named
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.*", "u_membership_cdc.*", "u_error_cdc.*"]
+from   = ["u_apb.*"]
 to     = ["scan_out"]
 reason = "end of the pclk scan chain: in functional mode the scan outputs carry no data and nothing samples them, and their budget against clk only keeps the chain end timed; in shift mode both clocks share the tester's edge"
 
