@@ -301,7 +301,11 @@ synthesis gave 38,539 flops, so the block has 44 chains: 43 for ``clk``, of at m
 in run r03, and one for ``pclk``. The scan ports of the interface are 44 wide.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every clock gate. It is
-a high-fanout net and gets its own buffer tree. The scan outputs are driven low until the
+a high-fanout net and gets a planned buffer tree of its own in the clock tree stage, once the
+clock-gate copies stand: a buffer at the centre of each group of at most 40 pins within 20 um,
+groups of those buffers a level up, a root buffer at the port, repeaters on long branches, and
+each buffer sized until its loads see at most 120 ps at the placement estimate. Repair leaves
+the tree as built. The scan outputs are driven low until the
 chains are stitched.
 
 5.2 Clock gating
