@@ -8,7 +8,8 @@ Dosso-DSMEM run log
 Each run that decided something is listed below, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree the
 clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r09 are
-the flow's, after routing. Overflow is in tracks over
+the flow's, after routing, and those of r12 to r16 the flow's after the ECO stage, as is their
+cell area. Overflow is in tracks over
 all gcell edges at global routing. Area is the standard-cell area without macros.
 
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
@@ -26,6 +27,11 @@ r08   2026-12-20  GDS          bd02e44     +33        0          +13       141  
 r09   2026-12-21  GDS          64b10a7     +31        0          +12       221     0         26,958
 r10   2026-12-21  GDS          1481319     +31        0          +12       221     0         26,958
 r11   2026-12-21  GDS          0ebcdb4     +31        0          +12       221     0         26,958
+r12   2026-12-21  GDS          bd4ab7b     +30        0          +12       n/a     0         26,064
+r13   2026-12-21  GDS          bd4ab7b     +27        0          +11       n/a     n/a       25,752
+r14   2026-12-21  GDS          eb5fe4d     +19        0          +11       n/a     n/a       25,838
+r15   2026-12-21  GDS          eead618     +10        0          +12       n/a     n/a       25,890
+r16   2026-12-21  GDS          9a6ff81     +26        0          +12       n/a     0         25,669
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -51,6 +57,11 @@ The records of the runs are in this folder, one file a run:
 - ``r11-release.rst``: the release run of release 1.0 from a fresh clone of commit 0ebcdb4, with
   the verdict, the own checks, the views and the wall time of each stage. It also notes run
   r10, a release run of commit 1481319 that a shutdown of the machine ended before its verdict.
+
+- ``r12-area-recovery.rst``: runs r12 to r16 of release 1.1, which recover area and power. The
+  synthesis attempts on the cell target, the hold cells and ``scan_en`` tree on the instance
+  target, the power split, the mutants that survived, and the sign-off of r12 and r16 without
+  its constraint audit.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
 ``make signoff SIGNOFF_FLAGS=--record`` in run r09. The next whole run compares its figures
