@@ -208,6 +208,10 @@ constrained and sdc were left out, and so are clocks and goals, which wait for t
 lock, design, bench, coverage and mutants groups of r16 are those of section 5 and of the same
 run.
 
+The constraint groups did run on the placed DEF of the same netlist, in the early sign-off of
+the CI dry run of commit 2da07d6 (``--early``, about 16 minutes): exceptions 3 of 3,
+constrained 19 of 19 and sdc 21 of 21 passed.
+
 The groups of the r16 run are listed below in the order in which they ended, with the time since
 its start, on 10 cores. The crossings group failed on the entry of the ``pclk`` chain end, whose
 list named units that hold no crossing; commit 2da07d6 names the APB unit alone, and the group
