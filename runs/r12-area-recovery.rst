@@ -147,6 +147,13 @@ tree of r15 replaced the 2,065 buffers and inverters that placement had left on 
 1,165 in five levels. In r16 the register-file masks come from the reset and the 1,392 tie
 cells are gone; three tie cells remain.
 
+The layout of r16 is shown below, drawn by ``make layout_picture`` from its final DEF (with
+``PICTURE_DIR`` set to a folder of its own and the picture copied). The units stand where they
+stood in release 1.0.
+
+.. image:: ../doc/pictures/dsmem_layout_r16.png
+   :width: 600
+
 Run r16 meets T2 with **140,236** instances in the final functional netlist, 19,118 fewer than
 release 1.0's 160,354.
 
