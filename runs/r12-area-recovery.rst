@@ -1,6 +1,6 @@
-=================================================
+===================================================
 r12 to r16: area and power recovery for release 1.1
-=================================================
+===================================================
 
 1. Runs
 =======
@@ -91,21 +91,20 @@ Release 1.1 has 105,665 cells after synthesis, 13% fewer than release 1.0, and *
 (103,000) by 2,665 cells**. Its counts by unit are listed below, with the flops whose data pin
 is driven by a two-input AND or NOR (the reset gate of a synchronous reset) and the inverters.
 
-====================  ==========  ==========  ==========  =========  ===========  ===========
-Unit (all copies)     Cells 1.0   Cells 1.1   Flops       Gates 1.1  AND/NOR       Inverters
-                                                                     before data  1.0 / 1.1
-                                                                     1.0 / 1.1
-====================  ==========  ==========  ==========  =========  ===========  ===========
-u_target              62,936      59,432      21,528      208        144 / 88     9,416 / 7,096
-u_rob                 25,443      19,499      8,024       1,040      5,203 / 18   5,044 / 1,966
-u_req_in              7,500       6,044       4,264       24         2,947 / 18   194 / 172
-u_reqtab              4,360       3,276       1,400       8          1,048 / 10   553 / 605
-u_request_xbar        7,987       7,149       1,464       8          24 / 8       773 / 152
-u_response_xbar       5,906       5,673       1,152       8          8 / 8        44 / 149
-Top level and others  7,340       4,592       716         1          283 / 278    3,512 / 945
-Total                 121,472     105,665     38,548      1,297      9,657 / 430  19,536 /
-                                                                                  11,085
-====================  ==========  ==========  ==========  =========  ===========  ===========
+====================  =========  =========  ======  =========  =============  ===============
+Unit, all copies      Cells 1.0  Cells 1.1  Flops   Gates 1.1  AND or NOR     Inverters 1.0 /
+                                                               before data,   1.1
+                                                               1.0 / 1.1
+====================  =========  =========  ======  =========  =============  ===============
+u_target              62,936     59,432     21,528  208        144 / 88       9,416 / 7,096
+u_rob                 25,443     19,499     8,024   1,040      5,203 / 18     5,044 / 1,966
+u_req_in              7,500      6,044      4,264   24         2,947 / 18     194 / 172
+u_reqtab              4,360      3,276      1,400   8          1,048 / 10     553 / 605
+u_request_xbar        7,987      7,149      1,464   8          24 / 8         773 / 152
+u_response_xbar       5,906      5,673      1,152   8          8 / 8          44 / 149
+Top level and others  7,340      4,592      716     1          283 / 278      3,512 / 945
+Total                 121,472    105,665    38,548  1,297      9,657 / 430    19,536 / 11,085
+====================  =========  =========  ======  =========  =============  ===============
 
 What limits T1 is read from the cones of the netlist. The 38,548 flops (36% of the cells) are
 the storage that the specification sizes: the four-flit target queue, the five operand entries
