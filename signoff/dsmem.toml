@@ -124,3 +124,12 @@ build   = "sed -i -f tests/cases/dropin_bad.sed build/dsmem/final/dsmem.def buil
 command = "make dropin_check"
 says    = "FAIL  DEF signal pins"
 needs   = ["build/dsmem/final/dsmem.def", "build/dsmem/views/dsmem.lef"]
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload's activity ends before its throughput phases on rotating
+# targets, which the testbench runs after it
+[power]
+to_ns = "power_window_end_ns"
