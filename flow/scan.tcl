@@ -138,9 +138,9 @@ proc scan_replaced_area {inst} {
   return $area
 }
 
-# Every flop but the reset synchronizers becomes a scan flop. Those have
-# asynchronous clears, which no scan flop of the kit has, so they are the
-# flops without a twin and keep their masters.
+# Every flop but the reset synchronizers and the crossings' request flops
+# becomes a scan flop. Those have asynchronous clears, which no scan flop of
+# the kit has, so they are the flops without a twin and keep their masters.
 proc scan_replace {} {
   set block       [flow_block]
   set scan_enable [[$block findBTerm $::scan_enable_port] getNet]

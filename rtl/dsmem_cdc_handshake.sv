@@ -65,7 +65,10 @@ module dsmem_cdc_handshake #(
 
   assign source_ready = ~request & ~acknowledge_sync & hold_done;
 
-  always_ff @(posedge source_clk) begin
+  // The request clears as the source reset asserts, not on the next source
+  // edge. A destination that leaves its own reset within that edge would
+  // otherwise capture the word held from before the source reset.
+  always_ff @(posedge source_clk or negedge source_reset_n) begin
     if (!source_reset_n) begin
       request <= 1'b0;
     end else if (source_valid && source_ready) begin
@@ -77,8 +80,8 @@ module dsmem_cdc_handshake #(
 
   // held_data has no reset. A source reset can assert while the destination
   // still sees the request and is about to capture, so clearing the word then
-  // would change it under the capture. The destination takes it only while
-  // it sees the request, and the request is reset.
+  // would change it under the capture. The destination takes it only in the
+  // first cycle in which it sees the request.
   always_ff @(posedge source_clk) begin
     if (source_valid && source_ready) begin
       held_data <= source_data;

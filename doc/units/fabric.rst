@@ -176,21 +176,28 @@ fallen.
 
 The held word is stable from the load until the acknowledge has fallen, which is after the
 capture. Its register has no reset, unlike every other register of the fabric units but the
-crossbars' output flits. A source reset
-clears the request, but the destination can still see the request for up to two of its cycles
+crossbars' output flits. A source reset clears the request as it asserts, through an
+asynchronous clear, but the destination can still see the request for up to two of its cycles
 and capture the word. Clearing the word in that reset would change it under the capture, which
 was seen in simulation in about one source reset in three during traffic. The destination takes
-the word only while it sees the request, and the request is reset, so a word that was never
-loaded never reaches the destination.
+the word only in the first cycle in which it sees the request, so a word that was never loaded
+never reaches the destination.
+
+The request must not wait for a source edge to clear. A destination in reset holds its
+synchronized request low, and one that leaves its reset before that edge would capture the word
+held from before the source reset. With both resets asserted and ``rst_n`` released less than
+one ``pclk`` period after ``preset_n`` falls, the core domain would take the membership of
+before ``preset_n`` and open the ports.
 
 Because the reset also clears the synchronized acknowledge, the source could load a new word
 straight after its reset while the destination still captures the old one. The parameter
 ``RESET_HOLD`` keeps the source from loading for that many of its cycles after a reset. The
 error crossing uses 64 ``clk`` cycles, more than three ``pclk`` periods, by which time the
-destination has seen the request fall. The membership crossing needs no hold, because its
-destination captures within three ``clk`` cycles, long before the ``pclk`` side leaves its own
-reset. An assertion checks that a word is loaded only while the destination's synchronized
-request is low.
+destination has seen the request fall. The membership crossing needs no hold. Its request is
+low from the assertion of ``preset_n``, a core domain out of reset finishes a capture within
+three ``clk`` cycles, long before the ``pclk`` side leaves its own reset, and a core domain in
+reset captures nothing. An assertion checks that a word is loaded only while the destination's
+synchronized request is low.
 
 5.2 Membership
 --------------
@@ -234,8 +241,9 @@ Module                 Structure
 =====================  ===============================================================
 ``dsmem_sync``         Two flops per bit, with the synchronous reset of the
                        destination domain. The first stage feeds only the second.
-``dsmem_reset_sync``   Two flops with asynchronous clear, the only such flops. The
-                       output asserts at once and releases after two edges.
+``dsmem_reset_sync``   Two flops with asynchronous clear. The output asserts at
+                       once and releases after two edges. The request flop of
+                       each handshake is the only other flop with such a clear.
                        ``test_mode`` holds both the clear and the output released.
 ``dsmem_clock_gate``   The kit's integrated clock gate ``ICGx1_ASAP7_75t_R``
 =====================  ===============================================================
@@ -249,8 +257,8 @@ simulations read the kit's cell model from the platform folder.
 6.2 Reset of each domain
 ------------------------
 
-Every flop other than the reset synchronizers, the held word of the handshake and the
-crossbars' output flits has a synchronous reset from its domain's synchronizer output. The
+Every flop other than the reset synchronizers, the request and held word of the handshake and
+the crossbars' output flits has a synchronous reset from its domain's synchronizer output. The
 error log's clock gate includes the reset in its enable, so its details are reset too. The
 effect of each reset on the fabric units is given below.
 
