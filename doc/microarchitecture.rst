@@ -89,11 +89,13 @@ The read-return path is shown below. Edge numbers count from the edge that sampl
 Edge   Register                    Contents
 =====  ==========================  ==========================================================
 0      Read-data register          ``rdata`` and the read's request information
-1      Response queue (target)     Response flit, head feeds the crossbar
-2      Crossbar output (xbar)      Flit at the requester's slice
-3      Table lookup (reqtab)       Macro read of the entry; status and data staged
-4      ROB write or bypass (rob)   Slot filled, or the flit passes to the output
-5      Response register (rob)     ``rsp_valid`` seen from here
+3      Response queue (target)     ``out_valid`` of the head slot, set once its request is
+                                   as old as a single-pass atomic (two edges of waiting
+                                   without stalls); the head feeds the crossbar
+4      Crossbar output (xbar)      Flit at the requester's slice
+5      Table lookup (reqtab)       Macro read of the entry; status and data staged
+6      ROB write or bypass (rob)   Slot filled, or the flit passes to the output
+7      Response register (rob)     ``rsp_valid`` seen from here
 =====  ==========================  ==========================================================
 
 4. Unit interfaces

@@ -37,12 +37,16 @@ module dsmem_target
   input  logic                  out_grant
 );
 
-  // At one single-pass atomic a cycle and a two-cycle memory, each atomic
-  // holds a response slot for seven cycles, until its write-back is
-  // accepted, and an operand entry for five.
+  // At one request a cycle and a two-cycle memory, every request holds a
+  // response slot for seven cycles, because every response waits for the
+  // age of a single-pass atomic, and an atomic holds an operand entry for
+  // five. A plain write waits for at most four write-backs of atomics
+  // issued before it.
   localparam int QUEUE_BACK      = 3;
   localparam int SLOTS           = 7;
   localparam int OPERANDS        = 5;
+  localparam int WRITES          = 4;
+  localparam int RESPONSE_AGE    = 5;
   localparam int SLOT_INDEX_BITS = $clog2(SLOTS);
   localparam int GROUPS          = (LANE_COUNT + ATOMIC_LANES - 1) / ATOMIC_LANES;
 
@@ -59,6 +63,10 @@ module dsmem_target
 
   function automatic logic [1:0] next_back(input logic [1:0] index);
     return (index == 2'(QUEUE_BACK - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  function automatic logic [WRITES-1:0] next_write(input logic [WRITES-1:0] select);
+    return {select[WRITES-2:0], select[WRITES-1]};
   endfunction
 
   function automatic logic [LANE_COUNT-1:0] group_lanes(input int group);
@@ -188,8 +196,8 @@ module dsmem_target
   // ----------------------------------------------------------------------
 
   // The table is the set of words held by the read register, the write
-  // register and the operand buffer, which together cover every request
-  // from issue to its last accepted shared-memory access.
+  // register, the write queue and the operand buffer, which together cover
+  // every request from issue to its last accepted shared-memory access.
   logic [WORD_BITS-1:0]       rd_addr;
   logic [WORD_BITS-1:0]       wr_addr;
   logic                       wr_atomic;
@@ -224,6 +232,11 @@ module dsmem_target
   logic                       alu_hold;
   logic                       alu_fire;
   logic                       write_register_free;
+  logic [WRITES-1:0]          write_queue_valid;
+  logic [WRITES-1:0]          write_queue_hit;
+  logic [WORD_BITS-1:0]       write_queue_word [WRITES];
+  logic                       write_queue_pending;
+  logic                       write_queue_space;
 
   assign head_read   = head.opcode == OP_READ;
   assign head_write  = head.opcode == OP_WRITE;
@@ -233,24 +246,33 @@ module dsmem_target
     assign operand_hit[i] = operand_valid[i] && operand_word[i] == head.word;
   end
 
+  for (genvar i = 0; i < WRITES; i++) begin : g_write_hit
+    assign write_queue_hit[i] = write_queue_valid[i] && write_queue_word[i] == head.word;
+  end
+
   assign hit = (rd_valid && rd_addr == head.word)
             || (wr_valid && wr_addr == head.word)
+            || (|write_queue_hit)
             || (|operand_hit);
 
   // An atomic on the word of the last issued atomic passes its hits and
   // takes that atomic's result from the write register.
   assign forward = head_atomic && last_valid && last_word == head.word;
 
-  // The ALU has priority for the write register over a plain write
+  // The ALU has priority for the write register over a plain write, and a
+  // plain write that finds it taken waits in the write queue, so that issue
+  // goes on.
   assign write_register_free = !wr_valid || wr_accept;
   assign read_free           = !rd_valid || rd_accept;
   assign write_free          = write_register_free && !alu_ready && !alu_hold;
+  assign write_queue_pending = |write_queue_valid;
+  assign write_queue_space   = !(&write_queue_valid) || write_free;
 
   always_comb begin
     if (head_read) begin
       resource_free = read_free;
     end else if (head_write) begin
-      resource_free = write_free;
+      resource_free = write_queue_space;
     end else begin
       resource_free = read_free && !operand_full;
     end
@@ -580,6 +602,102 @@ module dsmem_target
   );
 
   // ----------------------------------------------------------------------
+  // Write queue of plain writes
+  // ----------------------------------------------------------------------
+
+  logic [WRITES-1:0]    write_queue_read;
+  logic [WRITES-1:0]    write_queue_write;
+  logic                 write_load;
+  logic                 write_push;
+  logic                 write_pop;
+  logic [WORD_BITS-1:0] plain_word;
+  logic [MASK_BITS-1:0] plain_mask;
+  slot_index_t          plain_slot;
+  logic [DATA_BITS-1:0] plain_data_inverted;
+
+  // A plain write enters the write register at issue when the register is
+  // free and nothing waits before it
+  assign write_load = write_free && (write_queue_pending || issue_write);
+  assign write_pop  = write_free && write_queue_pending;
+  assign write_push = issue_write && !(write_free && !write_queue_pending);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_queue_read  <= WRITES'(1);
+      write_queue_write <= WRITES'(1);
+    end else begin
+      if (write_pop) begin
+        write_queue_read <= next_write(write_queue_read);
+      end
+      if (write_push) begin
+        write_queue_write <= next_write(write_queue_write);
+      end
+    end
+  end
+
+  logic [MASK_BITS-1:0] write_queue_mask          [WRITES];
+  slot_index_t          write_queue_slot          [WRITES];
+  logic [DATA_BITS-1:0] write_queue_data_inverted [WRITES];
+
+  for (genvar i = 0; i < WRITES; i++) begin : g_write
+    logic push;
+    logic entry_clk;
+
+    assign push = write_push && write_queue_write[i];
+
+    // A full queue pushes into the entry that it pops in the same cycle
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        write_queue_valid[i] <= 1'b0;
+      end else if (push) begin
+        write_queue_valid[i] <= 1'b1;
+      end else if (write_pop && write_queue_read[i]) begin
+        write_queue_valid[i] <= 1'b0;
+      end
+    end
+
+    dsmem_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [WORD_BITS-1:0] word;
+    logic [MASK_BITS-1:0] mask;
+    slot_index_t          slot;
+    logic [DATA_BITS-1:0] data_inverted;
+
+    always_ff @(posedge entry_clk) begin
+      word          <= head.word;
+      mask          <= head.mask;
+      slot          <= slot_tail;
+      data_inverted <= ~head.data;
+    end
+
+    assign write_queue_word[i]          = word;
+    assign write_queue_mask[i]          = mask;
+    assign write_queue_slot[i]          = slot;
+    assign write_queue_data_inverted[i] = data_inverted;
+  end
+
+  // Oldest plain write: the queue head, else the request at issue
+  always_comb begin
+    plain_word          = head.word;
+    plain_mask          = head.mask;
+    plain_slot          = slot_tail;
+    plain_data_inverted = ~head.data;
+    for (int i = 0; i < WRITES; i++) begin
+      if (write_queue_pending && write_queue_read[i]) begin
+        plain_word          = write_queue_word[i];
+        plain_mask          = write_queue_mask[i];
+        plain_slot          = write_queue_slot[i];
+        plain_data_inverted = write_queue_data_inverted[i];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Write register, also the ALU result register
   // ----------------------------------------------------------------------
 
@@ -593,7 +711,7 @@ module dsmem_target
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wr_valid <= 1'b0;
-    end else if (issue_write || alu_fire) begin
+    end else if (write_load || alu_fire) begin
       wr_valid <= !alu_ready || alu_last;
     end else if (wr_accept) begin
       wr_valid <= 1'b0;
@@ -602,19 +720,19 @@ module dsmem_target
 
   dsmem_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (issue_write || alu_fire),
+    .enable      (write_load || alu_fire),
     .test_enable (test_enable),
     .gated_clk   (wr_clk)
   );
 
-  // The data is stored inverted, so that the head register's inverted
-  // output loads it and its own inverted output drives the port.
+  // The data is stored inverted, so that the inverted outputs of the head
+  // register and the queue load it and its own drives the port.
   always_ff @(posedge wr_clk) begin
     wr_atomic        <= alu_ready;
-    wr_addr          <= alu_ready ? alu_word : head.word;
-    wr_mask          <= alu_ready ? lane_bytes(alu_lanes) : head.mask;
-    wr_slot          <= alu_ready ? alu_slot : slot_tail;
-    wr_data_inverted <= alu_ready ? ~alu_result : ~head.data;
+    wr_addr          <= alu_ready ? alu_word : plain_word;
+    wr_mask          <= alu_ready ? lane_bytes(alu_lanes) : plain_mask;
+    wr_slot          <= alu_ready ? alu_slot : plain_slot;
+    wr_data_inverted <= alu_ready ? ~alu_result : plain_data_inverted;
   end
 
   assign wr_data = ~wr_data_inverted;
@@ -632,6 +750,12 @@ module dsmem_target
   // so returning data never waits and no read FIFO is needed. An atomic
   // writes its old lanes on the first pass but is ready only when its
   // write-back is accepted, so that a fence behind it waits for the write.
+  //
+  // Every response also waits until its request is as old as a single-pass
+  // atomic at its response. Responses then leave a fixed number of cycles
+  // after their transfer whatever their kind, so two responses for one
+  // requester never meet at the response crossbar unless their requests
+  // met at the request crossbar.
   logic [SLOTS-1:0]     slot_ready;
   logic [SLOTS-1:0]     slot_atomic;
   logic [SLOTS-1:0]     slot_allocate;
@@ -654,6 +778,28 @@ module dsmem_target
 
   assign pop            = out_valid && out_grant;
   assign slot_head_next = pop ? next_slot(slot_head) : slot_head;
+
+  // Issue age and the count of slots old enough to leave
+  localparam int MATURE_BITS = $clog2(SLOTS + 1);
+
+  logic [RESPONSE_AGE-1:0] issue_age;
+  logic [MATURE_BITS-1:0]  mature_count;
+  logic [MATURE_BITS-1:0]  mature_count_next;
+  logic                    head_mature;
+
+  assign mature_count_next = mature_count + MATURE_BITS'(issue_age[RESPONSE_AGE-1])
+                           - MATURE_BITS'(pop);
+  assign head_mature       = mature_count_next != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_age    <= '0;
+      mature_count <= '0;
+    end else begin
+      issue_age    <= {issue_age[RESPONSE_AGE-2:0], issue};
+      mature_count <= mature_count_next;
+    end
+  end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     assign slot_allocate[i]    = issue && slot_tail == slot_index_t'(i);
@@ -747,7 +893,7 @@ module dsmem_target
     out_flit       = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_head_next == slot_index_t'(i)) begin
-        out_valid_next = slot_valid[i] && (slot_ready[i] || slot_ready_set[i]);
+        out_valid_next = slot_valid[i] && (slot_ready[i] || slot_ready_set[i]) && head_mature;
       end
       if (slot_head == slot_index_t'(i)) begin
         out_dest      = slot_dest[i];
@@ -769,5 +915,13 @@ module dsmem_target
   // The crossbar sends only with a credit
   assert property (@(posedge clk) disable iff (!reset_n)
     in_valid |-> !(back_count == 2'(QUEUE_BACK) && !back_pop));
+
+  // Slots age in issue order, so the old ones are always the oldest taken
+  assert property (@(posedge clk) disable iff (!reset_n)
+    issue_age[RESPONSE_AGE-1] |-> mature_count_next <= MATURE_BITS'(SLOTS));
+
+  // A plain write never overtakes one that waits in the queue
+  assert property (@(posedge clk) disable iff (!reset_n)
+    (write_load && write_queue_pending) |-> write_pop);
 
 endmodule

@@ -24,12 +24,20 @@ Edge   Register                     Contents
 3      Target queue head            The oldest flit, where the issue decision is made
 4      Read or write register       A read or an atomic loads the read register
                                     (``rd_valid``), a plain write the write register
-                                    (``wr_valid``). An atomic also takes an operand entry.
+                                    (``wr_valid``) or the write queue. An atomic also takes
+                                    an operand entry.
 =====  ===========================  ==========================================================
 
 The target queue is the head register and three entries behind it. A flit goes straight to the
 head when the head is empty or leaves in the same cycle, so a flit that meets no hazard issues
 on the edge after it arrives. Every request takes a response slot when it issues.
+
+The write register serves the ALU first (section 1.3). A plain write that finds it taken by an
+atomic's write-back, or held for a forwarded atomic, waits in a write queue of four entries
+(word, byte mask, slot and data), and the register takes the oldest waiting write before a new
+one. Issue therefore goes on at one request a cycle in any mix of reads, writes and single-lane
+atomics. Under that load a write waits for at most four write-backs, because the write channel
+carries one write a cycle and each request asks for at most one.
 
 1.2 Read return
 ---------------
@@ -66,19 +74,30 @@ handshake of its write-back, so that a fence behind a write or an atomic complet
 the memory has taken the write (Interface specification, section 6.1). ``out_valid`` is a
 register. The status is always OK.
 
+A response also waits until its request is as old as a single-pass atomic at its response, five
+edges after the issue edge, so that ``out_valid`` rises six edges after issue at the earliest. A
+five-stage shift of the issue strobe (``issue_age``) and a count of the slots that are old
+enough (``mature_count``) give this, because slots age in issue order. Without stalls every
+response then leaves a fixed number of cycles after its request transfer, whatever its kind. The
+response crossbar has one output per requester and no buffer, so two responses for one
+requester meet only when their requests met at the request crossbar. A response that waited
+would hold back every later response of its target, and at one request a cycle the target could
+never make up that cycle.
+
 2. Hazard table
 ===============
 
-The hazard table is the set of words held by the read register, the operand buffer and the write
-register. Together they cover every request from issue until its last shared-memory access is
-accepted, as listed below.
+The hazard table is the set of words held by the read register, the operand buffer, the write
+queue and the write register. Together they cover every request from issue until its last
+shared-memory access is accepted, as listed below.
 
 ===============  ===========================  ===============  ==========================
 Holder           Request                      From             Until
 ===============  ===========================  ===============  ==========================
 Read register    Read or atomic               Issue            Read handshake
 Operand buffer   Atomic, forwarded or not     Issue            Last ALU pass
-Write register   Plain write                  Issue            Write handshake
+Write queue      Plain write that waits       Issue            Load of the write register
+Write register   Plain write                  Issue or queue   Write handshake
 Write register   Atomic write-back            Last ALU pass    Write handshake
 ===============  ===========================  ===============  ==========================
 
@@ -91,8 +110,8 @@ decided in one cycle from registers and the two ready inputs.
 Request     Issues when, besides a response slot being free
 ==========  ==============================================================================
 Read        The read register is empty or its read is accepted in this cycle
-Write       The write register is empty or its write is accepted in this cycle, and the
-            ALU neither has data ready nor holds the register (section 3)
+Write       The write queue has a free entry, or the write register takes a waiting write
+            in this cycle
 Atomic      The read register as for a read, and an operand entry is free
 ==========  ==============================================================================
 
@@ -107,10 +126,12 @@ atomic on that word. Any other hit waits until the entry is retired.
 
 Three rules keep the write data register holding that result.
 
-- A plain write loads the write data register at issue, so every plain write issue clears the
-  last-atomic register.
-- No plain write loads the write data register while the atomic at the ALU is forwarded and
-  before its first pass, or between two passes of one atomic.
+- A plain write loads the write data register at issue or later from the write queue, so every
+  plain write issue clears the last-atomic register.
+- No plain write loads the write data register while the atomic at the ALU has data ready, while
+  it is forwarded and before its first pass, or between two passes of one atomic. A write that
+  was queued before the last atomic issued can therefore load the register only before that
+  atomic's pass.
 - A forwarded atomic waits for its own read data before its first pass, so the ALU takes atomics
   in the order of their reads and the dropped data never lands after the response.
 
@@ -140,25 +161,29 @@ counts below assume a two-cycle memory, both ready inputs high and a grant in ev
 =====================  =========================================================  =====
 Request                Slot held                                                  Slots
 =====================  =========================================================  =====
-Read                   Issue at edge 4, accepted at 5, lands at 7, leaves at 8    5
-Write                  Issue at edge 4, accepted at 5, leaves at 6                3
+Read                   Issue at edge 4, accepted at 5, lands at 7, old enough     7
+                       at 9, leaves at 10
+Write                  Issue at edge 4, accepted at 5 to 9, old enough at 9,      7
+                       leaves at 10
 Single-pass atomic     Issue at edge 4, first pass after 7, write-back accepted   7
                        at 9, leaves at 10
 =====================  =========================================================  =====
 
-A freed slot is taken again on the next edge, so the unit has seven slots, which keeps one
-single-lane atomic a cycle (Interface specification, section 10.1). An operand entry (opcode,
-lanes, word, forwarded flag, slot and 128 bits of operand) is held from issue to the last pass,
-five cycles for a single-pass atomic, so the unit has five. Neither size depends on
-``ATOMIC_LANES``. At most seven reads are in flight, within the eight that the memory allows.
+Every request holds its slot for the six cycles of a single-pass atomic, and a freed slot is
+taken again on the next edge, so the unit has seven slots, which keep one request a cycle of any
+kind (Interface specification, section 10.1). An operand entry (opcode, lanes, word, forwarded
+flag, slot and 128 bits of operand) is held from issue to the last pass, five cycles for a
+single-pass atomic, so the unit has five. A write waits in the write queue for at most four
+write-backs (section 1.1), so the queue has four entries. No size depends on ``ATOMIC_LANES``.
+At most seven reads are in flight, within the eight that the memory allows.
 
 4.3 Flops and cells
 -------------------
 
-The flop count at two lanes is given below. The total, 2,689, is the count of a trial synthesis
-of the unit alone, which gave about 8,300 cells at one lane and 9,000 at two to four lanes
-(estimates). The plan's budget of 1,100 flops for the unit and 100 for the ALU is below the
-storage that the queue of four flits and the seven response slots need on their own.
+The flop count at two lanes is given below. The synthesis of the block in run r17 gave 3,355
+flops and 8,805 cells for each copy of the unit at one lane. The plan's budget of 1,100 flops for
+the unit and 100 for the ALU is below the storage that the queue of four flits and the seven
+response slots need on their own.
 
 =========================================  =====
 Part                                       Flops
@@ -167,8 +192,9 @@ Target queue and pointers                  688
 Read register and slot list                42
 Operand buffer, ALU state, last atomic     809
 Write register                             163
-Response queue                             987
-Total                                      2,689
+Write queue and pointers                   656
+Response queue, issue age and count        995
+Total                                      3,353
 =========================================  =====
 
 5. Throughput and latency
@@ -182,17 +208,18 @@ Traffic                                     Figure
 ==========================================  ==================================================
 Reads                                       One a cycle, responses one a cycle
 Writes                                      One a cycle
-Full-mask atomics other than CAS            1, 2, 2 and 4 words a cycle at 1, 2, 3 and 4 lanes
+Full-mask atomics other than CAS            1, 2 and 4 words a cycle at 1, 2 and 4 lanes
 Single-lane atomics on distinct words       One a cycle
 Single-lane atomics on one word             Write-backs on consecutive edges (runs of twelve)
 CAS                                         One or two passes
 Flit at the head to ``rd_valid`` or         One edge (edge 3 to edge 4)
 ``wr_valid``
-``rvalid`` sampled to response at the head  Same edge
 ==========================================  ==================================================
 
-At three lanes a full-mask atomic takes two passes, so the figure is two words a cycle, not
-three.
+With the response age a read's response leaves two edges after its data lands, and every
+response leaves six edges after its issue without stalls. The top-level testbench measures one
+request and one response a cycle on every port with rotating targets and mixed reads, writes
+and single-lane atomics (``+test=workload``).
 
 6. Model of the pipeline
 ========================
