@@ -49,7 +49,7 @@ Testbench runs are named by their plusargs (``+test=...``).
        with changing data
    * - R4
      - Single-word atomics give one word a cycle at two lanes, a ratio of 0.5. A CAS carries at
-       most two words, so three or four lanes are never reached with it.
+       most two words, so it never fills four lanes.
      - Minor
      - The atomic figure is measured on full-mask atomics other than CAS. The specification
        states the rates of single-word atomics and CAS.
@@ -104,8 +104,8 @@ Testbench runs are named by their plusargs (``+test=...``).
        (552 flops), and the ROB slot state is 704 flops, both above the unit budgets.
      - Minor
      - The target unit is budgeted at 1,100 flops and the ROB at 850, about 56,000 cells in all.
-       The response slots are sized from the read latency, five at one to three lanes and six
-       at four. The first synthesis sets the atomic lanes.
+       The response slots are sized from the age at which every response leaves, seven at every
+       ``ATOMIC_LANES`` (Target unit, section 4.2). The first synthesis sets the atomic lanes.
      - First synthesis, with its cell count by unit, and the read rate of ``+test=workload``
    * - R11
      - Found in run r03, the first placement. The worst grant path, from
@@ -309,3 +309,43 @@ The reading found the points below.
      - The RTL declares the complement, with ``_inverted`` in the name, so the netlist's
        registers still equal the RTL's. No script or constraint names the renamed registers.
      - Sign-off groups equiv and rtl; equivalence of the placed netlist with the RTL in CI
+
+Faults found after release 1.0
+==============================
+
+The two faults below are in release 1.0, which is not repaired, and are fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 29 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R20
+     - Every core sends a request at every edge, core c at edge n to target (c + n + 2) mod 8,
+       a READ when (c + n) mod 5 = 1 and otherwise a full-mask WRITE, with the memories ready
+       and a two-cycle read latency. A target answered a read two edges later than a write and
+       an atomic two edges later still, so responses for one requester from two targets met
+       at the response crossbar, and the one that lost held back its target for good. At edge
+       16 core 6's request port refused a request, against the full rate of interface
+       specification, section 10.1. With single-lane atomics in the mix, a write also lost its
+       issue cycle to an atomic's write-back.
+     - Serious
+     - Every response waits until its request is as old as a single-pass atomic, so responses
+       leave a fixed time after their transfer. A plain write that meets a write-back waits in a
+       four-entry write queue instead of at issue. Target unit, sections 1.1 and 1.4.
+     - ``+test=workload``, rotating targets with mixed kinds; target-pipeline model with the
+       write queue
+   * - R21
+     - MEMBERSHIP 0xFF has been taken. ``rst_n`` falls, ``preset_n`` falls 0.87 ns before
+       ``rst_n`` rises, and nobody writes MEMBERSHIP. The handshake's request stayed high until
+       the next ``pclk`` edge, the core domain left its reset first and took the held word, and
+       the ports opened under 0xFF while MEMBERSHIP read zero.
+     - Serious
+     - The request of both crossings clears asynchronously as its source reset asserts. Fabric
+       units, section 5.1.
+     - ``+test=reset_apb``, ``preset_n`` falling less than one ``pclk`` period before ``rst_n``
+       rises, swept over the ``pclk`` phase

@@ -210,7 +210,9 @@ The block gives the guarantees below.
 - An atomic reads and writes its word with no other access to that word in between.
 - Accesses to different words are not ordered, except through a release fence.
 - A FENCE is answered only when every write and atomic accepted earlier on the same port has
-  been answered. The request port accepts nothing while a fence waits.
+  been answered. The request port accepts nothing while a fence waits. With no write or atomic
+  outstanding, the port can accept the next request on the second edge after the FENCE's
+  transfer.
 - A write or atomic is answered only after the shared memory has accepted its read or write.
 
 6.2 Cases where requests meet
@@ -289,7 +291,8 @@ The condition is evaluated in every cycle, so removing a member that has not arr
 the barrier. The mask bits of cores that are not members are cleared on the edge after the core
 domain takes a new membership, so an arrival made before a core was removed never counts after
 it is added again. ``bar_phase`` changes on the second rising edge after the edge that samples
-the completing arrival, at the latest.
+the completing arrival, at the latest. An arrival on any edge after the one that samples the
+completing arrival counts in the barrier's new phase.
 
 8. APB registers
 ================
@@ -319,7 +322,8 @@ Port               Direction  Bits    Description
 8.2 Register map
 ----------------
 
-The registers are listed below. A write changes only the bytes whose strobe is set.
+The registers are listed below. A write changes only the bytes whose strobe is set. Bits not
+listed read as zero, and writes to them have no effect.
 
 =========  ================  ======  ==========================================================
 Address    Name              Access  Fields
@@ -338,7 +342,8 @@ Address    Name              Access  Fields
                                      barrier error), [16:0] ADDR (the barrier number in
                                      [3:0] for a barrier error). Holds the first error
                                      after VALID was last clear. Writing 1 to bit 31 clears
-                                     VALID.
+                                     VALID alone. The other fields keep the old record
+                                     until the next one is taken.
 ``0x010``  CONFIG            RO      [2:0] ATOMIC_LANES, [7:4] number of cores minus one
 =========  ================  ======  ==========================================================
 
@@ -348,22 +353,30 @@ Address    Name              Access  Fields
 The membership is sent from the APB domain to the core domain continuously, by a request and
 acknowledge handshake. A request accepted more than 80 cycles of ``clk`` after the APB write of
 MEMBERSHIP completes is checked against the new value, and one accepted before that write
-completes against the old one. Between the two, either value may be used. Errors reach
-ERROR_STATUS and ERROR_LOG at most 10 cycles of ``pclk`` after the response that reports them.
-When several errors occur before one transfer, ERROR_LOG keeps the one that the core domain
-saw first (in one cycle, the lowest requesting core first, and request errors before barrier
-errors).
+completes against the old one. Between the two, either value may be used. A ``preset_n``
+within 80 ``clk`` cycles after the write may cancel it, and the core domain then keeps the
+membership that it held before the write.
+
+Request errors reach ERROR_STATUS and ERROR_LOG at most 10 cycles of ``pclk`` after the response
+that reports them. Barrier errors reach them at most 10 ``pclk`` cycles after the arrival. When
+several errors occur before one transfer, ERROR_LOG keeps the one seen first. A request error is
+seen when the request leaves its port buffer, at or after its transfer and before its response,
+and a barrier error one edge after its arrival. Errors of one core are therefore seen in its
+request order, and errors of requests of different cores that were waiting in their ports
+together may be kept in either order. Among errors seen in one cycle, the lowest requesting
+core comes first, and request errors come before barrier errors.
 
 Software that removes a core and adds it again waits for PENDING to clear between the two
 writes, so that the removal takes effect in the core domain. PENDING clears at most 13 ``pclk``
-cycles after the write completes while the core domain is out of reset. The bound is two
-transfers of the continuous membership crossing: the one under way at the write, and the next,
-which carries the new value and whose acknowledge must return.
+cycles after the later of the write's completion and the rise of ``rst_n``. The bound is two
+transfers of the continuous membership crossing: the one under way at that point, and the
+next, which carries the new value and whose acknowledge must return.
 
-After ``rst_n`` rises, the error crossing takes no new record for 64 ``clk`` cycles. A record
-that was in the crossing when ``rst_n`` fell is still delivered whole or not at all, and a new
-record cannot change the data under its capture. Errors of those 64 cycles are collected and
-reach the APB registers at most 10 ``pclk`` cycles after the window ends.
+The error crossing takes no new record in the 64 ``clk`` cycles after the core-domain reset is
+released, two ``clk`` edges after ``rst_n`` rises. A record that was in the crossing when
+``rst_n`` fell is still delivered whole or not at all, and a new record cannot change the data
+under its capture. Errors of those 64 cycles are collected and reach the APB registers at most
+10 ``pclk`` cycles after the window ends.
 
 9. Resets
 =========
@@ -397,9 +410,11 @@ waits until ``cN_req_ready`` or ``bar_arrive_ready`` rises and is then handled n
 While ``preset_n`` is low, and for two ``pclk`` edges after it rises, ``apb_pready`` is low,
 so no APB transfer completes. MEMBERSHIP, ERROR_STATUS and ERROR_LOG return to zero. The core
 domain keeps its last valid membership and keeps running, because it takes only copies whose
-VALID bit is set. Errors seen by the core domain during the reset are kept and reported once
-the APB domain is out of reset. An APB access started in the first ``pclk`` cycle after
-``preset_n`` rises waits for ``apb_pready`` and is then performed normally.
+VALID bit is set. A MEMBERSHIP write shortly before ``preset_n`` falls may not reach the core
+domain (section 8.3). Errors seen by the core domain during the reset are kept and
+reported at most 13 ``pclk`` cycles after ``preset_n`` rises. An APB access started in the
+first ``pclk`` cycle after ``preset_n`` rises waits for ``apb_pready`` and is then performed
+normally.
 
 10. Performance
 ===============
@@ -407,11 +422,15 @@ the APB domain is out of reset. An APB access started in the first ``pclk`` cycl
 10.1 Throughput
 ---------------
 
-Without contention (each target receives at most one request a cycle, both shared-memory
-channels are ready and reads return after two cycles), each request port accepts one request a
-cycle and each response port delivers one response a cycle, 128 bytes a cycle each way over
-the eight cores. Each target processes ATOMIC_LANES lanes a cycle of full-mask atomics other
-than CAS. A single-lane atomic takes one cycle and a CAS at most two.
+Without contention (each target receives at most one request a cycle, no two requests in
+flight share a word, both shared-memory channels are ready and reads return after two cycles),
+each request port accepts one request a cycle and each response port delivers one response a
+cycle for every mix of READs, WRITEs and single-lane atomics. This is 128 bytes a cycle each way
+over the eight cores.
+
+Each target processes ``ATOMIC_LANES`` lanes a cycle of full-mask atomics other than CAS.
+``ATOMIC_LANES`` is 1, 2 or 4 and is read from CONFIG. A single-lane atomic takes one cycle
+and a CAS at most two.
 
 10.2 Latency
 ------------
@@ -429,3 +448,8 @@ Read data to response             7       Cycles from the edge at which ``rvalid
 Atomic after atomic, one word     1       Cycles between the write-backs of two single-lane
                                           atomics on one word sent in consecutive cycles
 ================================  ======  =========================================================
+
+A WRITE that meets write-backs of single-lane atomics at its target's write channel waits in the
+target's write queue of four entries for up to four cycles more, so its bound from request to
+shared memory is 9 cycles. Atomics that take more than one cycle (section 10.1) occupy the write
+channel for each of their cycles, so a WRITE behind them can wait longer.

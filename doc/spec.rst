@@ -38,10 +38,11 @@ Cores                                  8, each a requester and a target
 Request and response flits             170 and 135 bits (138 with the destination)
 Throughput without contention          One request and one response per core per cycle,
                                        128 bytes a cycle each way over the eight cores
-Request to shared-memory port          At most 5 cycles
+Request to shared-memory port          At most 5 cycles, and 9 for a WRITE behind write-backs
+                                       of single-lane atomics
 Read data to response                  At most 7 cycles
 Atomic after atomic on one word        1 cycle
-Atomic lanes per target                ``ATOMIC_LANES``, 1 to 4, planned at 2
+Atomic lanes per target                ``ATOMIC_LANES``, 1, 2 or 4, 1 by default
 Request table per core                 32 entries in one 32x46 register file
 ROB per core                           64 slots of 128 bits in two 64x64 register files
 Barriers                               16, with phase bits
@@ -122,9 +123,10 @@ Path                                Bound    Stages
 Request transfer to ``rd_valid``    5        Port buffer, allocation and flit, crossbar
 or ``wr_valid`` at the target                output, target queue head, read or write
                                              register
-``rvalid`` to response transfer     7        Read data in its response slot, crossbar
-                                             output, table lookup, ROB write or bypass,
-                                             response register
+``rvalid`` to response transfer     7        Read data in its response slot and two
+                                             cycles of response age, crossbar output,
+                                             table lookup, ROB write or bypass, response
+                                             register
 Atomic to atomic on one word        1        Forwarding from the write data register
 ==================================  =======  =============================================
 
@@ -144,19 +146,32 @@ A credit comes back three cycles after its grant, which four credits cover at on
 A target takes a response slot for every request when the request leaves the target queue and
 frees it when the response crossbar takes the response. Read data, which cannot be stalled,
 therefore always has a place, and the response crossbar never stalls because the request table
-entry and the ROB slot of every response are waiting for it. At the two-cycle read latency a
-read takes its slot at edge 4 of the request path, and the slot can be taken again at edge 9,
-so one read a cycle at one target needs five slots. The target unit holds five slots at one to
-three atomic lanes and six at four (Target unit, section Response queue and operand buffer).
+entry and the ROB slot of every response are waiting for it.
+
+A target answers in issue order, and every response waits until its request is as old as a
+single-pass atomic at its response, so without stalls all responses leave a fixed number of
+cycles after their transfer, whatever their kind. The response crossbar has one output per
+requester and no buffer. Two responses for one requester therefore never meet unless their
+requests met, and no target falls behind its requests. A request takes its slot at edge 4 of
+the request path, and the slot can be taken again at edge 11, so one request a cycle at one
+target needs seven slots, which the target unit holds at every ``ATOMIC_LANES`` (Target unit,
+section Response queue and operand buffer).
+
+The ALU's write-backs go first on a target's write channel. A plain write that meets one waits
+in a write queue of four entries, so that the target still issues one request a cycle. At one
+request a cycle a write waits for at most four write-backs, and the request-to-memory bound of
+section 2.2 holds for a write only when it meets none.
 
 2.4 Throughput
 --------------
 
 Without contention each request port takes one request a cycle and each response port gives one
 response a cycle. A target processes ``ATOMIC_LANES`` words a cycle of full-mask atomics other
-than CAS. A single-word atomic is limited to one word a cycle. A CAS acts on at most two words
-of a flit, one of each lane pair, so it reaches two words a cycle at two or more lanes and one
-word a cycle at one.
+than CAS, with ``ATOMIC_LANES`` at 1, 2 or 4. A single-word atomic is limited to one word a
+cycle. A CAS acts on at most two words of a flit, one of each lane pair. Lane k belongs to group
+k / ``ATOMIC_LANES`` and a pass takes one group, so the two words of a CAS share a pass only at
+four lanes. A CAS therefore reaches two words a cycle at four lanes and one word a cycle at one
+or two lanes.
 
 3. Clocks, modes and resets
 ===========================
@@ -218,8 +233,9 @@ below.
 
 The APB domain runs on. Its membership register keeps its value, and the continuous transfer
 restores the core-domain copy within 80 ``clk`` cycles after ``rst_n`` rises when VALID is set.
-For 64 ``clk`` cycles after the release the error crossing loads no new record, so that a record
-cut off by the reset has left the APB side before new data is held.
+In the 64 ``clk`` cycles after the core-domain reset is released, two ``clk`` edges after
+``rst_n`` rises, the error crossing loads no new record, so that a record cut off by the reset
+has left the APB side before new data is held.
 A request presented in the first cycle after ``rst_n`` rises waits for ``cN_req_ready`` and is
 then handled normally.
 
@@ -231,7 +247,7 @@ after two ``pclk`` edges. While it is low and for those two edges, ``apb_pready`
 APB transfer completes. MEMBERSHIP, ERROR_STATUS and ERROR_LOG return to zero, which clears the
 membership's VALID bit. The core domain keeps its last valid membership and keeps running,
 because it takes only copies whose VALID bit is set, and the errors it sees meanwhile are kept
-and reported once the APB domain is out of reset. An APB access started in the first ``pclk``
+and reported at most 13 ``pclk`` cycles after ``preset_n`` rises. An APB access started in the first ``pclk``
 cycle after ``preset_n`` rises waits for ``apb_pready`` and is then performed normally.
 
 Valid bits, pointers and counters are never on a gated clock, and a clock gate in front of
@@ -283,9 +299,10 @@ interface specification, section 6.2. The protocol models of section 12 check th
 5.1 Scan
 --------
 
-The block has full scan. Every flop except the four of the two reset synchronizers becomes a
-scan flop of the kit (``SDFHx1`` and its sizes), and ``test_mode`` holds the reset
-synchronizers released during test. The chains follow the rules below.
+The block has full scan. Every flop becomes a scan flop of the kit (``SDFHx1`` and its sizes)
+except six with an asynchronous clear, which no scan flop of the kit has: the four of the two
+reset synchronizers and the request flops of the two crossings. ``test_mode`` holds the reset
+synchronizers released during test, and with them these clears. The chains follow the rules below.
 
 - Each chain holds flops of one clock only. The ``pclk`` flops, about 150, have a chain of their
   own.
