@@ -341,17 +341,48 @@ def pin_name(name):
 # Checks
 # ----------------------------------------------------------------------
 
+# A miss listed in the pending file under floorplan_NAME, with spaces of the
+# check's name as underscores, is printed as OPEN and fails nothing
+PENDING_PREFIX = "floorplan_"
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as file:
+        for line in file:
+            words = line.split(None, 1)
+            if words and words[0].startswith(PENDING_PREFIX):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = 0
         self.passes = 0
+        self.open = 0
+        self.pending = pending or {}
+        self.listed = set()
 
     def result(self, name, passed, detail=""):
+        key = PENDING_PREFIX + name.replace(" ", "_")
         if passed:
             self.passes += 1
+            verdict = "PASS"
+        elif key in self.pending:
+            self.open += 1
+            self.listed.add(key)
+            verdict = "OPEN"
         else:
             self.failures += 1
-        print(f"{'PASS' if passed else 'FAIL'}  {name:32s} {detail}")
+            verdict = "FAIL"
+        print(f"{verdict}  {name:32s} {detail}")
+
+    # A pending row under which nothing fails must be removed
+    def stale_rows(self):
+        for key in sorted(set(self.pending) - self.listed):
+            self.failures += 1
+            print(f"FAIL  pending row {key:20s} nothing fails under it")
 
     def info(self, name, detail):
         print(f"INFO  {name:32s} {detail}")
@@ -868,15 +899,17 @@ def main():
     parser.add_argument("--placed", default="build/dsmem/place/dsmem.def")
     parser.add_argument("--chains", default="build/dsmem/place/scan_chains.txt")
     parser.add_argument("--lef", nargs="+", default=default_lefs())
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    for path in [arguments.settings, arguments.floorplan, arguments.placed, arguments.chains] + arguments.lef:
+    for path in [arguments.settings, arguments.floorplan, arguments.placed, arguments.chains,
+                 arguments.pending] + arguments.lef:
         if not os.path.isfile(path):
             print(f"FAIL  missing file {path}")
             return 2
 
-    checker = Checker()
     try:
+        checker = Checker(read_pending(arguments.pending))
         settings = read_settings(arguments.settings)
         lef = Lef()
         for path in arguments.lef:
@@ -894,11 +927,12 @@ def main():
         check_reserved(checker, lef, placed)
         check_layers(checker, placed)
         check_chains(checker, lef, placed, read_chains(arguments.chains))
+        checker.stale_rows()
     except (Unparsed, KeyError, IndexError, ValueError) as error:
         print(f"FAIL  unparsed input: {error}")
         return 2
 
-    print(f"{checker.passes} passed, {checker.failures} failed")
+    print(f"{checker.passes} passed, {checker.open} open, {checker.failures} failed")
     return 1 if checker.failures else 0
 
 
