@@ -1001,7 +1001,7 @@ The model was cut down to finish within five minutes. It leaves out the items be
 --------------------------
 
 ``model/rumur/target_pipeline.m`` models the target unit cycle by cycle, with its target queue,
-hazard table, forwarding, both channel stalls and the variable read latency, and only the stalls
+hazard table, write queue, forwarding, both channel stalls and the variable read latency, and only the stalls
 and bypasses of the RTL. Its scope, results, decisions and counterexamples are given in the
 target unit document, section Model of the pipeline.
 

@@ -256,8 +256,10 @@ module dsmem_target
             || (|operand_hit);
 
   // An atomic on the word of the last issued atomic passes its hits and
-  // takes that atomic's result from the write register.
-  assign forward = head_atomic && last_valid && last_word == head.word;
+  // takes that atomic's result from the write register. It does not while
+  // a plain write waits in the queue, whose head can load the register on
+  // the edge of its issue.
+  assign forward = head_atomic && last_valid && last_word == head.word && !write_queue_pending;
 
   // The ALU has priority for the write register over a plain write, and a
   // plain write that finds it taken waits in the write queue, so that issue

@@ -33,7 +33,8 @@ head when the head is empty or leaves in the same cycle, so a flit that meets no
 on the edge after it arrives. Every request takes a response slot when it issues.
 
 The write register serves the ALU first (section 1.3). A plain write that finds it taken by an
-atomic's write-back, or held for a forwarded atomic, waits in a write queue of four entries
+atomic's write-back, held for a forwarded atomic, or holding a stalled write, waits in a write
+queue of four entries
 (word, byte mask, slot and data), and the register takes the oldest waiting write before a new
 one. Issue therefore goes on at one request a cycle in any mix of reads, writes and single-lane
 atomics. Under that load a write waits for at most four write-backs, because the write channel
@@ -120,7 +121,7 @@ Atomic      The read register as for a read, and an operand entry is free
 
 A register holds the word of the last atomic issued. Every atomic issue sets it, and every plain
 write issue clears it. An atomic at the head whose word equals that register issues in spite of
-its hits and is marked forwarded. It reads memory like any atomic, but drops the data. Its first
+its hits and is marked forwarded, provided the write queue is empty. It reads memory like any atomic, but drops the data. Its first
 pass takes the old word from the write data register, which then holds the result of the last
 atomic on that word. Any other hit waits until the entry is retired.
 
@@ -129,9 +130,9 @@ Three rules keep the write data register holding that result.
 - A plain write loads the write data register at issue or later from the write queue, so every
   plain write issue clears the last-atomic register.
 - No plain write loads the write data register while the atomic at the ALU has data ready, while
-  it is forwarded and before its first pass, or between two passes of one atomic. A write that
-  was queued before the last atomic issued can therefore load the register only before that
-  atomic's pass.
+  it is forwarded and before its first pass, or between two passes of one atomic. No atomic is
+  forwarded while a write waits in the queue, because the queue's head can load the register
+  on the edge at which the atomic issues, when the last atomic's write-back is accepted.
 - A forwarded atomic waits for its own read data before its first pass, so the ALU takes atomics
   in the order of their reads and the dropped data never lands after the response.
 
@@ -231,13 +232,37 @@ and single-lane atomics (``+test=workload``).
 target_pipeline`` runs it. One rule firing is one clock edge. Its inputs are the flit from the
 crossbar, ``rd_ready``, ``wr_ready``, ``rvalid`` for the oldest read at least two edges after its
 acceptance, and the response grant. The model holds the target queue with credits, the read
-register, the write register with its data, the operand buffer with the ALU pass state, the
-last-atomic register, the response slots and the memory's read pipeline, with only the stalls
-and bypasses of the RTL. Idle fields are undefined.
+register, the write register with its data, the write queue, the operand buffer with the ALU
+pass state, the last-atomic register, the response slots and the memory's read pipeline, with
+only the stalls and bypasses of the RTL. Idle fields are undefined.
 
 Words have two lanes, and the ALU takes one lane a pass, so a two-lane atomic takes two passes.
 Four requests arrive in any order, each a read, a write or an add on one or both lanes of one of
-two words, which covers every interleaving of two sources. The checks are listed below.
+three words, which covers every interleaving of two sources. The write queue needs the third
+word. A write waits there only while the write register or the ALU holds another word, and two
+waiting writes never share a word, because the second hits the first. The words are a
+scalarset, so the checker keeps one state for each renaming of the words, about a sixth of the
+states at three words.
+
+The sizes of the model and of the unit are compared below.
+
+=====================  =====  ======
+Part                   Model  Unit
+=====================  =====  ======
+Words                  3      16,384
+Target queue entries   3      4
+Response slots         3      7
+Operand entries        2      5
+Write queue entries    2      4
+=====================  =====  ======
+
+With three words and four requests at most two writes wait, and a write at the head while two
+wait always hits one of the three words. The two entries of the model therefore behave as the
+four of the unit, and no write issues into a full queue. A second run with one entry
+(``WRITES`` set to 1) covers that case, a write that issues into a full queue on the edge where
+the queue's head loads the write register.
+
+The checks are listed below.
 
 - Every response equals the result of performing the requests serially in arrival order,
   atomics included.
@@ -245,17 +270,33 @@ two words, which covers every interleaving of two sources. The checks are listed
   count.
 - The memory equals the serial result once the unit is idle.
 - No write or atomic is answered before its write is accepted.
-- From every reachable state, a state with every request answered can be reached.
+- A write waits in the write queue only while the write register or the ALU is busy.
+- From every reachable state, a state with every request answered can be reached. An idle edge
+  is always possible, so the checker's own deadlock check never fires, and this check is the
+  check of progress.
 - Covers show that each case of design review findings R1 and R2 (a), (b), (c), a forwarded
-  atomic between passes and both queues full are reached.
+  atomic between passes, a write queued behind an atomic write-back and behind a forwarded
+  atomic, an atomic behind a queued write of its word, and full target, response and write
+  queues are reached.
 
-The design run explores 1,034,743 states in about 80 seconds on four threads and finds no error.
+The model run of this change gave the results below. The design and one-entry runs use four
+threads and each fault run one, within the limit of 300 seconds a run.
+
+=======================  =================================================  =================
+Run                      Result                                             States and time
+=======================  =================================================  =================
+Design                   No error, every cover reached                      928,553, 129 s
+One-entry write queue    No error                                           928,239, 135 s
+Fault runs               Each stops on its error (section 6.2)              50,024 to 927,200,
+                                                                            at most 79 s
+=======================  =================================================  =================
 
 6.2 Findings and decisions
 --------------------------
 
 Each design choice below is a constant of the model. A fault run sets it false and must stop on
-the error given. Each counterexample is a test case in ``tests/cases``.
+the error given. The last column names the test case in ``tests/cases`` that replays the
+counterexample.
 
 ========================  ======================================  ====================================
 Choice set false          Error                                   Test case
@@ -268,6 +309,9 @@ Choice set false          Error                                   Test case
 ``WRITES_WAIT_FORWARD``   Memory differs from the serial result   ``target_write_while_forward_waits``
 ``FORWARD_WAITS_READ``    Response data                           ``target_forward_waits_own_read``
 ``ANSWER_AFTER_WRITE``    Answered before the write was accepted  ``target_atomic_answer_after_write``
+``QUEUED_WRITES_HIT``     Access out of arrival order             None
+``FORWARD_QUEUE_EMPTY``   Memory differs from the serial result   None; ``+test=atomics``, step
+                                                                  write queue forward
 ========================  ======================================  ====================================
 
 ``WRITES_CLEAR_LAST``, ``WRITES_WAIT_FORWARD`` and ``FORWARD_WAITS_READ`` guard the use of the
@@ -277,6 +321,17 @@ forwarded atomic waits for its read, or the late read data of a forwarded atomic
 response. ``ANSWER_AFTER_WRITE`` was added after the top-level testbench showed a fence
 completing while the write-back of an atomic ahead of it was stalled. The first version of the
 unit answered an atomic on its first pass, and the model had no check for it.
+
+``QUEUED_WRITES_HIT`` puts the write queue in the hazard table. Without it a write to word A
+waits in the queue behind a stalled write to word B, a read of word A issues, and the read and
+the write reach the port on one edge, where the read misses the write.
+
+``FORWARD_QUEUE_EMPTY`` keeps atomics from being forwarded while a write waits in the queue.
+Without it a write to word A is stalled in the write register, a write to word B waits in the
+queue, and an add on word C takes the write register first when the write to A is accepted. A
+second add on word C issues as forwarded on the edge where the first add's write-back is
+accepted, the queue's head loads the write register on the same edge, and the second add takes
+the data of the write to B as its old word.
 
 The model also showed that the forwarding rule needs no check for a pending plain access to the
 word. A pending plain write to the word means either that the last-atomic register was cleared
@@ -300,14 +355,17 @@ The model does not cover the items below.
 - Reset and ``port_open``, which are held inactive.
 - Operations other than add, values wider than three bits, and lane groups of more than one
   lane. These are checked by simulation of the unit at one to four lanes.
-- The full sizes. The target queue is cut to three entries, the response slots to three and the
-  operand entries to two, so that four requests fill them. A run with five requests did not
-  finish within fifteen minutes.
+- The full sizes, which section 6.1 compares. Four requests fill the cut-down queues. A run with
+  five requests did not finish within fifteen minutes.
+- The response age of section 1.4. It only holds back ``out_valid`` of the head slot, and the
+  model may withhold the grant for any number of edges, so every order and stall that the age
+  gives is among the model's behaviours. The count of old slots is checked by an assertion of
+  the unit.
 - The data selects, which use ``alu_ready``, the landing slot and a one-hot copy of the slot of
   the atomic at the ALU instead of the late handshakes. They rest on facts that simulation and an
   assertion check. A slot waiting for read data is neither a write slot nor the slot of the
-  atomic at the ALU, a ready ALU rules out a plain write issue, and the one-hot copy follows the
-  head of the operand buffer.
+  atomic at the ALU, a ready ALU keeps a plain write out of the write register, and the one-hot
+  copy follows the head of the operand buffer.
 - The order in which the crossbar delivers flits, which is free.
 
 7. Reset and clock gating

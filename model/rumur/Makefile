@@ -100,7 +100,7 @@ TARGET_FAULT_FLAGS := --threads 1 --pack-state off --deadlock-detection stuck
 # Design choices and the error that each fault run must report
 TARGET_FAULTS := READS_HOLD_ENTRY WRITES_CLEAR_LAST FORWARD_SAME_WORD \
                  FORWARDED_HOLD_ENTRY WRITES_WAIT_FORWARD FORWARD_WAITS_READ \
-                 ANSWER_AFTER_WRITE
+                 ANSWER_AFTER_WRITE QUEUED_WRITES_HIT FORWARD_QUEUE_EMPTY
 
 target_error_READS_HOLD_ENTRY     := access to a word out of arrival order
 target_error_WRITES_CLEAR_LAST    := memory matches the serial order when idle
@@ -109,17 +109,35 @@ target_error_FORWARDED_HOLD_ENTRY := access to a word out of arrival order
 target_error_WRITES_WAIT_FORWARD  := memory matches the serial order when idle
 target_error_FORWARD_WAITS_READ   := response data
 target_error_ANSWER_AFTER_WRITE   := write or atomic answered before its write was accepted
+target_error_QUEUED_WRITES_HIT    := access to a word out of arrival order
+target_error_FORWARD_QUEUE_EMPTY  := memory matches the serial order when idle
 
-target_pipeline: target_pipeline-design target_pipeline-faults
+target_pipeline: target_pipeline-design target_pipeline-one-entry target_pipeline-faults
 
 target_pipeline-design: target_pipeline.m | $(TARGET_BUILD)
 	cp target_pipeline.m $(TARGET_BUILD)/design.m
-	$(RUMUR) $(RUMUR_FLAGS) --output $(TARGET_BUILD)/design.c $(TARGET_BUILD)/design.m
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $(TARGET_BUILD)/design.c $(TARGET_BUILD)/design.m
 	$(CC) $(VERIFY_FLAGS) -o $(TARGET_BUILD)/design $(TARGET_BUILD)/design.c -lpthread
 	timeout $(LIMIT) $(TARGET_BUILD)/design > $(TARGET_BUILD)/design.log 2>&1 || \
 	  { tail -n 40 $(TARGET_BUILD)/design.log; exit 1; }
 	grep 'cover' $(TARGET_BUILD)/design.log
 	grep -A 2 'State Space Explored' $(TARGET_BUILD)/design.log
+
+# One-entry write queue
+# With three words the two-entry queue is never full when a third write
+# comes, so this run covers a write that issues as the full queue's head
+# leaves.
+ONE_ENTRY_EDITS := -e 's/^(  WRITES +): 2;/\1: 1;/'
+
+target_pipeline-one-entry: target_pipeline.m | $(TARGET_BUILD)
+	sed -E $(ONE_ENTRY_EDITS) target_pipeline.m > $(TARGET_BUILD)/one_entry.m
+	test $$(diff target_pipeline.m $(TARGET_BUILD)/one_entry.m | grep -c '^>') -eq 1
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $(TARGET_BUILD)/one_entry.c $(TARGET_BUILD)/one_entry.m
+	$(CC) $(VERIFY_FLAGS) -o $(TARGET_BUILD)/one_entry $(TARGET_BUILD)/one_entry.c -lpthread
+	timeout $(LIMIT) $(TARGET_BUILD)/one_entry > $(TARGET_BUILD)/one_entry.log 2>&1 || \
+	  { tail -n 40 $(TARGET_BUILD)/one_entry.log; exit 1; }
+	grep 'cover' $(TARGET_BUILD)/one_entry.log
+	grep -A 2 'State Space Explored' $(TARGET_BUILD)/one_entry.log
 
 # Fault runs
 # Each turns one design choice off and passes only when the verifier
@@ -138,4 +156,4 @@ target_pipeline-fault-%: target_pipeline.m | $(TARGET_BUILD)
 $(TARGET_BUILD):
 	mkdir -p $@
 
-.PHONY: target_pipeline target_pipeline-design target_pipeline-faults
+.PHONY: target_pipeline target_pipeline-design target_pipeline-one-entry target_pipeline-faults

@@ -7,17 +7,21 @@
 -- the signals sampled on that edge: a flit from the request crossbar,
 -- rd_ready, wr_ready, rvalid and the response crossbar grant. port_open is
 -- held high. Sizes are cut down to the smallest at which the full
--- conditions are reached with four requests.
+-- conditions are reached with four requests. A write waits in the write
+-- queue only while the write register or the ALU holds another word, and
+-- queued words differ, so the write queue needs three words. Words are a
+-- scalarset, so one state of each renaming of the words is explored.
 
 const
-  WORDS     : 2;
+  WORDS     : 3;
   LANES     : 2;
   VALUES    : 8;
   QUEUE     : 3;
   RESPONSES : 3;
   OPERANDS  : 2;
+  WRITES    : 2;
   REQUESTS  : 4;
-  CHOICES   : 10;
+  FLITS     : 5;
 
   -- Design choices
   -- Each is true in the design. The fault runs of the Makefile set one to
@@ -29,9 +33,11 @@ const
   WRITES_WAIT_FORWARD  : true;
   FORWARD_WAITS_READ   : true;
   ANSWER_AFTER_WRITE   : true;
+  QUEUED_WRITES_HIT    : true;
+  FORWARD_QUEUE_EMPTY  : true;
 
 type
-  word_t     : 0..WORDS-1;
+  word_t     : scalarset(WORDS);
   lane_t     : 0..LANES-1;
   value_t    : 0..VALUES-1;
   id_t       : 0..REQUESTS-1;
@@ -53,6 +59,13 @@ type
     forward : boolean;
     slot    : slot_t;
     id      : id_t;
+  end;
+
+  queued_t : record
+    word  : word_t;
+    lanes : lanes_t;
+    slot  : slot_t;
+    id    : id_t;
   end;
 
   response_t : record
@@ -97,6 +110,10 @@ var
   wr_slot      : slot_t;
   wr_id        : id_t;
   wr_data      : data_t;
+
+  -- Write queue of plain writes, head at index 0
+  writes       : array [0..WRITES-1] of queued_t;
+  write_count  : 0..WRITES;
 
   -- Operand buffer, head at index 0, and ALU pass state
   operands     : array [0..OPERANDS-1] of operand_t;
@@ -145,28 +162,22 @@ begin
   return exists i : lane_t do l[i] end;
 end;
 
--- Decode of the injection choice
-function choice_request(c : 1..CHOICES; id : id_t) : request_t;
+-- Decode of the injected flit: a read, a write, or an add on lane 0, on
+-- lane 1 or on both
+function flit_request(f : 1..FLITS; w : word_t; id : id_t) : request_t;
 var r : request_t;
 begin
   r.id := id;
+  r.word := w;
   for i : lane_t do
     r.lanes[i] := true;
   end;
-  if c <= 2 then
-    r.kind := READ;
-    r.word := c - 1;
-  elsif c <= 4 then
-    r.kind := WRITE;
-    r.word := c - 3;
-  else
-    r.kind := ATOMIC;
-    r.word := (c - 5) / 3;
-    if (c - 5) % 3 = 0 then
-      r.lanes[1] := false;
-    elsif (c - 5) % 3 = 1 then
-      r.lanes[0] := false;
-    end;
+  switch f
+    case 1: r.kind := READ;
+    case 2: r.kind := WRITE;
+    case 3: r.kind := ATOMIC; r.lanes[1] := false;
+    case 4: r.kind := ATOMIC; r.lanes[0] := false;
+    case 5: r.kind := ATOMIC;
   end;
   return r;
 end;
@@ -202,6 +213,8 @@ begin
   undefine wr_slot;
   undefine wr_id;
   undefine wr_data;
+  undefine writes;
+  write_count := 0;
   undefine operands;
   operand_count := 0;
   for i : lane_t do
@@ -242,10 +255,10 @@ end;
 -- One clock edge
 -- ----------------------------------------------------------------------
 
-ruleset choice : 0..CHOICES; rd_ready : boolean; wr_ready : boolean;
+ruleset flit : 0..FLITS; word : word_t; rd_ready : boolean; wr_ready : boolean;
         rvalid : boolean; grant : boolean do
 rule "edge"
-  (choice = 0 | (credits > 0 & injected < REQUESTS)) &
+  (flit = 0 | (credits > 0 & injected < REQUESTS)) &
   (!rd_ready | rd_valid) &
   (!wr_ready | wr_valid) &
   (!rvalid | (mem_count > 0 & mem_reads[0].aged)) &
@@ -268,9 +281,14 @@ var
   rd_free     : boolean;
   wr_free     : boolean;
   alu_hold    : boolean;
+  wr_space    : boolean;
+  wr_pending  : boolean;
   resource    : boolean;
   issue       : boolean;
+  issue_write : boolean;
   slot        : slot_t;
+  plain       : queued_t;
+  entry       : queued_t;
   request     : request_t;
 begin
   -- Handshakes on this edge
@@ -306,13 +324,29 @@ begin
     end;
   end;
 
+  -- Write register free for a plain write, and write queue space
+  alu_hold := operand_count > 0 & (!first_pass | (WRITES_WAIT_FORWARD & operands[0].forward));
+  wr_free := (!wr_valid | wr_accept) & !alu_fire & !alu_hold;
+  wr_pending := write_count > 0;
+  wr_space := write_count < WRITES | wr_free;
+
   -- Hazard check and issue decision at the queue head
   issue := false;
+  issue_write := false;
   if queue_count > 0 then
     head := queue[0];
     hit := wr_valid & wr_word = head.word;
     if READS_HOLD_ENTRY then
       hit := hit | (rd_valid & rd_word = head.word);
+    end;
+    if QUEUED_WRITES_HIT then
+      for i : 0..WRITES-1 do
+        if i < write_count then
+          if writes[i].word = head.word then
+            hit := true;
+          end;
+        end;
+      end;
     end;
     for i : 0..OPERANDS-1 do
       if i < operand_count then
@@ -325,15 +359,17 @@ begin
     if FORWARD_SAME_WORD then
       forward_ok := forward_ok & last_word = head.word;
     end;
+    if FORWARD_QUEUE_EMPTY then
+      forward_ok := forward_ok & write_count = 0;
+    end;
     rd_free := !rd_valid | rd_accept;
-    alu_hold := operand_count > 0 & (!first_pass | (WRITES_WAIT_FORWARD & operands[0].forward));
-    wr_free := (!wr_valid | wr_accept) & !alu_fire & !alu_hold;
     switch head.kind
       case READ:   resource := rd_free;
-      case WRITE:  resource := wr_free;
+      case WRITE:  resource := wr_space;
       case ATOMIC: resource := rd_free & operand_count < OPERANDS;
     end;
     issue := (!hit | forward_ok) & rsp_count < RESPONSES & resource;
+    issue_write := issue & head.kind = WRITE;
   end;
 
   -- Shared memory: the read accepted on this edge misses the write
@@ -493,15 +529,10 @@ begin
       return_count := return_count + 1;
     end;
     if head.kind = WRITE then
-      wr_valid := true;
-      wr_atomic := false;
-      wr_word := head.word;
-      wr_lanes := head.lanes;
-      wr_slot := slot;
-      wr_id := head.id;
-      for i : lane_t do
-        wr_data[i] := (head.id + 1) % VALUES;
-      end;
+      entry.word := head.word;
+      entry.lanes := head.lanes;
+      entry.slot := slot;
+      entry.id := head.id;
       if WRITES_CLEAR_LAST then
         last_valid := false;
         undefine last_word;
@@ -526,6 +557,39 @@ begin
     queue_count := queue_count - 1;
   end;
 
+  -- The write register takes the oldest plain write, the write queue
+  -- keeps the others
+  if wr_free & (wr_pending | issue_write) then
+    if wr_pending then
+      plain := writes[0];
+      for i : 0..WRITES-1 do
+        if i < write_count - 1 then
+          writes[i] := writes[i + 1];
+        end;
+      end;
+      undefine writes[write_count - 1];
+      write_count := write_count - 1;
+      if issue_write then
+        writes[write_count] := entry;
+        write_count := write_count + 1;
+      end;
+    else
+      plain := entry;
+    end;
+    wr_valid := true;
+    wr_atomic := false;
+    wr_word := plain.word;
+    wr_lanes := plain.lanes;
+    wr_slot := plain.slot;
+    wr_id := plain.id;
+    for i : lane_t do
+      wr_data[i] := (plain.id + 1) % VALUES;
+    end;
+  elsif issue_write then
+    writes[write_count] := entry;
+    write_count := write_count + 1;
+  end;
+
   -- Registered outputs
   out_valid := rsp_count > 0 & responses[rsp_head].ready;
   if in_credit then
@@ -534,8 +598,8 @@ begin
   in_credit := issue;
 
   -- Crossbar delivers a flit, applied to the reference in arrival order
-  if choice != 0 then
-    request := choice_request(choice, injected);
+  if flit != 0 then
+    request := flit_request(flit, word, injected);
     updating[request.id] := request.kind != READ;
     queue[queue_count] := request;
     queue_count := queue_count + 1;
@@ -568,7 +632,8 @@ end;
 -- ----------------------------------------------------------------------
 
 invariant "memory matches the serial order when idle"
-  (injected = REQUESTS & queue_count = 0 & !rd_valid & !wr_valid & operand_count = 0)
+  (injected = REQUESTS & queue_count = 0 & !rd_valid & !wr_valid & write_count = 0 &
+   operand_count = 0)
   -> memory = reference;
 
 invariant "at most eight reads outstanding"
@@ -576,6 +641,9 @@ invariant "at most eight reads outstanding"
 
 invariant "no ALU state without an atomic"
   operand_count = 0 -> !any_lane(done_lanes);
+
+invariant "a write waits only while the write register or the ALU is busy"
+  write_count > 0 -> (wr_valid | operand_count > 0);
 
 liveness "every request answered"
   injected = REQUESTS & (forall i : id_t do answered[i] end);
@@ -600,6 +668,22 @@ cover "R2c read waits behind a forwarded atomic"
 
 cover "forwarded atomic on a second pass"
   operand_count > 0 & operands[0].forward & any_lane(done_lanes);
+
+cover "write queued behind an atomic write-back"
+  write_count > 0 & wr_valid & wr_atomic;
+
+cover "write queued behind a forwarded atomic"
+  write_count > 0 & operand_count > 0 & operands[0].forward & !any_lane(done_lanes);
+
+cover "atomic waits behind a queued write of its word"
+  queue_count > 0 & queue[0].kind = ATOMIC &
+  (exists i : 0..WRITES-1 do i < write_count & writes[i].word = queue[0].word end);
+
+cover "write queue full"
+  write_count = WRITES;
+
+cover "write at the head with the write queue full"
+  queue_count > 0 & queue[0].kind = WRITE & write_count = WRITES;
 
 cover "response queue full"
   rsp_count = RESPONSES;
