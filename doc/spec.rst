@@ -857,19 +857,27 @@ Run                   Content
 The testbench prints the figures below as ``FIGURE name value`` lines, which sign-off reads as
 ``bench_name``. The goals are held in the limits.
 
-=============================  ========================================================  =========
-Figure                         Meaning                                                   Goal
-=============================  ========================================================  =========
-``request_bytes_per_cycle``    Request bytes accepted on all eight ports per cycle,      At least
-                               steady state, no contention                               128
-``response_bytes_per_cycle``   Response bytes delivered on all eight ports per cycle,    At least
-                               same run                                                  128
-``atomic_lanes``,              Words processed per target per cycle, full-mask atomics   Ratio at
-``atomic_words_per_cycle``     other than CAS on distinct words                          least 1.0
-``request_latency_cycles``     Largest request latency without contention                At most 5
-``read_return_cycles``         Largest read-data return without contention               At most 7
-``same_word_atomic_cycles``    Cycles between back-to-back atomics on one word           At most 1
-=============================  ========================================================  =========
+================================  ========================================================  =========
+Figure                            Meaning                                                   Goal
+================================  ========================================================  =========
+``request_bytes_per_cycle``       Request bytes accepted on all eight ports per cycle,      At least
+                                  steady state, no contention, lowest over fixed            128
+                                  permutations and rotating targets with mixed READs,
+                                  WRITEs and single-lane atomics
+``response_bytes_per_cycle``      Response bytes delivered on all eight ports per cycle,    At least
+                                  same windows                                              128
+``atomic_lanes``,                 Words processed per target per cycle, full-mask atomics   Ratio at
+``atomic_words_per_cycle``        other than CAS on distinct words                          least 1.0
+``request_latency_cycles``        Largest request latency without contention, READs and     At most 5
+                                  WRITEs
+``mixed_request_latency_cycles``  The same with single-lane atomics in the traffic          At most 9
+``read_return_cycles``            Largest read-data return without contention               At most 7
+``same_word_atomic_cycles``       Cycles between back-to-back atomics on one word           At most 1
+``power_window_end_ns``           End of the traffic whose activity gives the power         None
+================================  ========================================================  =========
+
+The limits hold no goal for ``mixed_request_latency_cycles``, and the testbench fails the run
+above 9.
 
 12. Protocol models
 ===================
@@ -1001,8 +1009,8 @@ The model was cut down to finish within five minutes. It leaves out the items be
 --------------------------
 
 ``model/rumur/target_pipeline.m`` models the target unit cycle by cycle, with its target queue,
-hazard table, write queue, forwarding, both channel stalls and the variable read latency, and only the stalls
-and bypasses of the RTL. Its scope, results, decisions and counterexamples are given in the
+hazard table, write queue, forwarding, both channel stalls and the variable read latency, and
+only the stalls and bypasses of the RTL. Its scope, results, decisions and counterexamples are given in the
 target unit document, section Model of the pipeline.
 
 13. References

@@ -8,7 +8,7 @@ Dosso-DSMEM run log
 Each run that decided something is listed below, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree the
 clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r09 are
-the flow's, after routing, and those of r12 to r16 the flow's after the ECO stage, as is their
+the flow's, after routing, and those of r12 to r18 the flow's after the ECO stage, as is their
 cell area. Overflow is in tracks over
 all gcell edges at global routing. Area is the standard-cell area without macros.
 
@@ -32,6 +32,8 @@ r13   2026-12-21  GDS          bd4ab7b     +27        0          +11       n/a  
 r14   2026-12-21  GDS          eb5fe4d     +19        0          +11       n/a     n/a       25,838
 r15   2026-12-21  GDS          eead618     +10        0          +12       n/a     n/a       25,890
 r16   2026-12-21  GDS          9a6ff81     +26        0          +12       n/a     0         25,669
+r17   2026-12-22  GDS          b99b85f     +14        0          +12       250     0         28,734
+r18   2026-12-22  GDS          5bcf214     +23        0          +12       460     0         28,734
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -62,7 +64,11 @@ The records of the runs are in this folder, one file a run:
   synthesis attempts on the cell target, the hold cells and ``scan_en`` tree on the instance
   target, the power split, the mutants that survived, and the sign-off of r12 and r16 without
   its constraint audit.
+- ``r17-port-repairs.rst``: runs r17 and r18, the repairs of refused requests under rotating
+  targets and of the stale membership after overlapping resets, a forwarding fault that the
+  protocol model found in the first repair, and the sign-off of r18.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``make signoff SIGNOFF_FLAGS=--record`` in run r09. The next whole run compares its figures
-with it.
+``make signoff SIGNOFF_FLAGS=--record`` in run r09. The figures of the testbench and of power
+were renewed on run r18 by a part of its sign-off with ``--record``. The next whole run compares
+its figures with it.

@@ -2,7 +2,9 @@ name,figure,value
 dsmem,atomic_words_per_lane_cycle,1
 dsmem,bench_atomic_lanes,1
 dsmem,bench_atomic_words_per_cycle,1
-dsmem,bench_read_return_cycles,5
+dsmem,bench_mixed_request_latency_cycles,9
+dsmem,bench_power_window_end_ns,4192
+dsmem,bench_read_return_cycles,7
 dsmem,bench_request_bytes_per_cycle,128
 dsmem,bench_request_latency_cycles,5
 dsmem,bench_response_bytes_per_cycle,128
@@ -15,7 +17,7 @@ dsmem,exceptions,14
 dsmem,hold_slack_ns,0.008636
 dsmem,max_delays_ns,11
 dsmem,period_ns,1
-dsmem,power_mw,253.271
+dsmem,power_mw,254.184
 dsmem,setup_slack_ns,0.036941
 dsmem,synth_cells,121472
 dsmem,timed_endpoints,167795
