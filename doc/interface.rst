@@ -237,7 +237,9 @@ Atomic, then atomic to one word            The second uses the first one's resul
                                            the gap between them and whatever stalls of
                                            ``rd_ready`` or ``wr_ready`` fall between their
                                            reads. Two atomics on one word in consecutive
-                                           cycles forward the result in one cycle.
+                                           cycles forward the result in one cycle, unless
+                                           a WRITE to that target waits for its write
+                                           channel.
 Atomic, other atomic, atomic on the first  The third waits for the first one's write; the
 word (add W, add X, add W)                 running sum of W is exact.
 Plain write, then atomic to one word       The atomic sees the written value.

@@ -283,7 +283,8 @@ ordered, except through a release fence. The rules below implement this.
   a write and the write-back for an atomic, forwarded or not. A later request to a word with an
   entry waits until the entry is retired.
 - The only exception is an atomic that enters the ALU directly after an atomic on the same
-  word. It takes that atomic's result from the write data register instead of waiting.
+  word while no plain write waits in the target's write queue. It takes that atomic's result
+  from the write data register instead of waiting.
 - An atomic reads and writes its word with no other access to the word in between.
 - A write or an atomic is answered only after the shared memory has accepted its write.
 - A release fence holds the request port until the core's count of outstanding writes and
