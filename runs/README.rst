@@ -69,6 +69,7 @@ The records of the runs are in this folder, one file a run:
   protocol model found in the first repair, and the sign-off of r18.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``make signoff SIGNOFF_FLAGS=--record`` in run r09. The figures of the testbench and of power
-were renewed on run r18 by a part of its sign-off with ``--record``. The next whole run compares
+``make signoff SIGNOFF_FLAGS=--record`` in run r09. The figures of the testbench, power,
+size and slack were renewed on run r18 by parts of its sign-off with ``--record``; those of the
+constraint audit are still r09's. The next whole run compares
 its figures with it.

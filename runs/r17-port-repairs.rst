@@ -148,11 +148,22 @@ and the scan testbench fix, so the miss stands in ``signoff/pending`` as
 ===========
 
 The bench passed all 12 runs on r18's RTL, with coverage 100% of lines (679 of 679) and of
-branches (275 of 275). The figures are those of section 2.1. The mutant group caught 30 of 30
+branches (275 of 275). The figures are those of section 2.1. The mutant group of the r18 sign-off caught 30 of 30
 mutants over all modules and 18 of 20 in control logic, with the two survivors of r12 to r16
-(``complete_valid`` stuck at 1 in slot 31 of core 6's ROB, and ``port_open`` stuck at 1 in core
-1's response transfer), which the runs record of r12 describes. The gate-level runs passed on
-the synthesized and the final netlist from three random starts and from all ones.
+(section 5 of their record). The gate-level runs passed on the synthesized and the final
+netlist from three random starts and from all ones.
+
+The testbench is no longer locked, so both survivors got tests. The errors run now puts a local
+answer (an unknown opcode or a FENCE) into every ROB slot of every core while a READ's response
+is outstanding, and catches ``complete_valid`` stuck at 1 in slot 31 of core 6's ROB. The
+reset_core run now holds a response in every core's response register across the fall of
+``rst_n``. ``port_open`` stuck at 1 in core 1's response transfer still survives. The port
+closes only through the core-domain reset, whose next edge clears the response register, so
+the mutant acts only in the part of a cycle after ``rst_n`` falls and changes nothing at the
+ports. This rests on reading the RTL and on a simulation with the mutant that saw the
+condition once and passed; no proof was run. With the new tests the mutant group caught 30 of
+30 and 19 of 20 in the CI dry run of commit 42ab7fc, from a fresh clone with an empty home
+folder, in which every step passed in 556 s wall.
 
 4.1 Power
 ---------
@@ -181,9 +192,12 @@ was not kept. The release 1.1 target of 10% below release 1.0 is missed.
 5. Sign-off
 ===========
 
-The sign-off of r18 ran in three parts from the project's build folder. The layout groups ran
-on 6 cores, the testbench, power and drop groups with ``--record`` on 6, and the constraint
-audit on 3. The groups are listed below with the time since the start of their part.
+The sign-off of r18 ran in parts from the project's build folder. The layout groups ran on 6
+cores, the testbench, power and drop groups with ``--record`` on 6, and the constraint audit on
+3, side by side. A fourth part ran size, placement, structure, parasitics, slack, electrical,
+bench and goals again with ``--record``, so that ``runs/signoff.csv`` holds r18's figures of
+those groups; all passed, goals 8 of 8. The groups of the first two parts are listed below with
+the time since the start of their part.
 
 =============  ==========  ===========  ====================================================
 Group          Verdict     Ended after  Items and figures
@@ -216,7 +230,7 @@ power          PASS        1,138 s      4 of 4; 254.2 mW at TT, activity from 0 
                                         4,192 ns of the workload run
 ir             PASS        1,538 s      2 of 2; 1.24% VDD, 1.36% VSS
 goals          ERROR       0 s          6 of 7; ``die_area_um2`` is measured by the
-                                        layout groups (60,844.1 um2, within its bounds)
+                                        layout groups; 8 of 8 in the fourth part
 =============  ==========  ===========  ====================================================
 
 The constraint audit (groups clocks, sdc, constrained and exceptions) of r18 has given no
@@ -291,4 +305,7 @@ flops, exit 1) and with a row for an item that passes (exit 1), and passed with 
   missed by 14,660 cells, 14,144 instances and 6.6 mW. The repairs take 12,000 cells and 5,312
   flops, and no area or power work was done with them.
 - The longest scan chain is 1,017 flops against 1,000 (section 3).
+- ``port_open`` stuck at 1 in core 1's response transfer survives the testbench (section 4).
+- The target-pipeline model's ``QUEUED_WRITES_HIT`` counterexample has no replay in the
+  testbench.
 - No closure run with ``--record`` from a fresh clone and no release run were made for r18.

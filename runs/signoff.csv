@@ -9,16 +9,16 @@ dsmem,bench_request_bytes_per_cycle,128
 dsmem,bench_request_latency_cycles,5
 dsmem,bench_response_bytes_per_cycle,128
 dsmem,bench_same_word_atomic_cycles,1
-dsmem,cell_area_um2,26674.9
+dsmem,cell_area_um2,28450.5
 dsmem,core_area_um2,59761.3
 dsmem,die_area_um2,60844.1
 dsmem,excepted_endpoints,140
 dsmem,exceptions,14
-dsmem,hold_slack_ns,0.008636
+dsmem,hold_slack_ns,0.008231
 dsmem,max_delays_ns,11
 dsmem,period_ns,1
 dsmem,power_mw,254.184
-dsmem,setup_slack_ns,0.036941
-dsmem,synth_cells,121472
+dsmem,setup_slack_ns,0.024818
+dsmem,synth_cells,117660
 dsmem,timed_endpoints,167795
 dsmem,wire_length_um,1.67495e+06
