@@ -181,8 +181,8 @@ At most seven reads are in flight, within the eight that the memory allows.
 4.3 Flops and cells
 -------------------
 
-The flop count at two lanes is given below. The synthesis of the block in run r17 gave 3,355
-flops and 8,805 cells for each copy of the unit at one lane. The plan's budget of 1,100 flops for
+The flop count at two lanes is given below. The synthesis of the block in run r18 gave 3,355
+flops and 8,829 cells for each copy of the unit at one lane. The plan's budget of 1,100 flops for
 the unit and 100 for the ALU is below the storage that the queue of four flits and the seven
 response slots need on their own.
 
