@@ -317,7 +317,7 @@ The chain count follows from the flop count. At the estimate of 23,000 flops the
 domain would need 23 chains of at most 1,000, and the ``pclk`` chain would make 24. The first
 synthesis gave 38,539 flops, so the block has 44 chains, 43 for ``clk`` and one for ``pclk``,
 and the scan ports of the interface are 44 wide. With the targets' write queues and response
-ages the ``clk`` domain has 43,693 scan flops (run r17), so its chains hold 1,016 or 1,017
+ages the ``clk`` domain has 43,693 scan flops (run r18), so its chains hold 1,016 or 1,017
 flops, over the limit above. This is an open item, because a 45th chain would change the scan
 ports of the interface.
 
