@@ -306,6 +306,4 @@ flops, exit 1) and with a row for an item that passes (exit 1), and passed with 
   flops, and no area or power work was done with them.
 - The longest scan chain is 1,017 flops against 1,000 (section 3).
 - ``port_open`` stuck at 1 in core 1's response transfer survives the testbench (section 4).
-- The target-pipeline model's ``QUEUED_WRITES_HIT`` counterexample has no replay in the
-  testbench.
 - No closure run with ``--record`` from a fresh clone and no release run were made for r18.

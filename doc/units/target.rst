@@ -309,7 +309,7 @@ Choice set false          Error                                   Test case
 ``WRITES_WAIT_FORWARD``   Memory differs from the serial result   ``target_write_while_forward_waits``
 ``FORWARD_WAITS_READ``    Response data                           ``target_forward_waits_own_read``
 ``ANSWER_AFTER_WRITE``    Answered before the write was accepted  ``target_atomic_answer_after_write``
-``QUEUED_WRITES_HIT``     Access out of arrival order             None
+``QUEUED_WRITES_HIT``     Access out of arrival order             ``target_queued_write_hit``
 ``FORWARD_QUEUE_EMPTY``   Memory differs from the serial result   None; ``+test=atomics``, step
                                                                   write queue forward
 ========================  ======================================  ====================================
