@@ -161,7 +161,10 @@ reset_core run now holds a response in every core's response register across the
 closes only through the core-domain reset, whose next edge clears the response register, so
 the mutant acts only in the part of a cycle after ``rst_n`` falls and changes nothing at the
 ports. This rests on reading the RTL and on a simulation with the mutant that saw the
-condition once and passed; no proof was run. With the new tests the mutant group caught 30 of
+condition once and passed; no proof was run. The cases run also gained the replays of two model
+counterexamples, ``target_queued_write_hit`` (the write queue left out of the hazard check) and
+``target_atomic_answer_after_write``, whose case file had no step; each fails on a copy of the
+RTL with its design choice undone. With the new tests the mutant group caught 30 of
 30 and 19 of 20 in the CI dry run of commit 42ab7fc, from a fresh clone with an empty home
 folder, in which every step passed in 556 s wall.
 
