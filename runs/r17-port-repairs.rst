@@ -88,7 +88,12 @@ The reset_apb run now ends with 45 trials, ``preset_n`` falling 2 to 10 ``clk`` 
 ``pclk`` edge and ``rst_n`` rising before that edge. On the RTL of r16, 26 of the 45 opened the
 ports 8 ``clk`` cycles after ``rst_n`` rose ("preset_n falling 3.81 ns before a pclk edge, rst_n
 rising 1.00 ns after it: ports opened 8 clk cycles after rst_n rose with no MEMBERSHIP write").
-With the repair every trial keeps the ports closed.
+With the repair every trial keeps the ports closed. On the RTL of release 1.0 (commit 0ebcdb4)
+the same 45 trials with ``rst_n`` rising 20 ``clk`` periods later, 21 to 29 periods after
+``preset_n`` falls, kept the ports closed, which supports the reset order that the integration
+datasheet, section 5, gives for release 1.0 (a copy of the testbench with that one call
+changed, not committed). The atomics run's write-queue steps fail on release 1.0 for want of a
+stall at the read that they expect, since that RTL has no write queue.
 
 2.3 Found on r17
 ----------------
