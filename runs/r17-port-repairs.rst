@@ -192,10 +192,13 @@ Total                             253.27      245.56      254.18
 ================================  ==========  ==========  ==========
 
 The standard cells take 8.6 mW more than in r16, 1.5% above release 1.0. The targets are
-15.3 mW of it with 71,026 cells, the clock tree 10.9 mW and the repair buffers 6.7 mW. The rise
-comes from the 5,312 flops and 12,000 cells of the repairs and from the shorter window, which
-leaves out the idle end of the run; how much each gives was not measured, because r16's layout
-was not kept. The release 1.1 target of 10% below release 1.0 is missed.
+15.3 mW of it with 71,026 cells, the clock tree 10.9 mW and the repair buffers 6.7 mW. To split the rise,
+r16's layout was built again from commit 9a6ff81 in a scratch folder and its power group run
+twice with its own testbench: over the whole workload run it gave 245.56 mW, as r16 did, and
+over 0 to 4,420 ns of its 4,633 ns, the end of the mixed traffic on that RTL, 247.05 mW, with
+50.70 mW in the standard cells. The shorter window thus gives 1.5 mW of the rise and the
+repairs 7.1 mW, 14% of the standard cells' power. The release 1.1 target of 10% below release
+1.0 is missed.
 
 5. Sign-off
 ===========
