@@ -68,8 +68,8 @@ The records of the runs are in this folder, one file a run:
   targets and of the stale membership after overlapping resets, a forwarding fault that the
   protocol model found in the first repair, and the sign-off of r18.
 
-``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``make signoff SIGNOFF_FLAGS=--record`` in run r09. The figures of the testbench, power,
-size and slack were renewed on run r18 by parts of its sign-off with ``--record``; those of the
-constraint audit are still r09's. The next whole run compares
-its figures with it.
+``signoff.csv`` holds the main figures of the last whole sign-off, written by ``make signoff
+SIGNOFF_FLAGS=--record`` in run r09. The figures of the testbench, power, size and slack were
+renewed on run r18 by parts of its sign-off with ``--record``; those of the constraint audit,
+which passed on r18 without ``--record``, are still r09's. The next whole run compares its
+figures with it.

@@ -24,8 +24,8 @@ r18   5bcf214    As r17, with no forwarding of an atomic while a plain write wai
 ====  =========  =====================================================================
 
 The sign-off ran on r17 without the groups that read the testbench and without the constraint
-audit. On r18 it ran in three parts side by side, as listed in section 5. Neither is a closure
-or a release run.
+audit. On r18 every group ran, in parts side by side, as listed in section 5, and every group
+that applies passed. Neither is a closure or a release run.
 
 2. Faults and fixes
 ===================
@@ -244,9 +244,12 @@ goals          ERROR       0 s          6 of 7; ``die_area_um2`` is measured by 
                                         layout groups; 8 of 8 in the fourth part
 =============  ==========  ===========  ====================================================
 
-The constraint audit (groups clocks, sdc, constrained and exceptions) of r18 has given no
-verdict in this record, so the sign-off's mean clock latency and port-register skew of r18 are
-not known.
+The constraint audit ran in the third part on 3 cores, the functional mode from 14:55 to
+17:06 and the shift mode after it, and its four groups passed after 15,804 s: exceptions 3 of
+3, clocks 16 of 16, constrained 19 of 19 and sdc 21 of 21, with 192,923 timed endpoints and 14
+exceptions covering 140 endpoints. The mean ``clk`` latency at SS is 303.3 ps, the skew of the
+port registers 41.5 ps (limit 50 ps), the tree's skew 68.5 ps and the worst clock-pin slew at TT
+38.0 ps. This part ran without ``--record``, so ``runs/signoff.csv`` keeps r09's audit figures.
 
 Setup and hold at each corner are listed below against r16's, from the sign-off's own
 extraction with 5% derates.
@@ -317,4 +320,5 @@ flops, exit 1) and with a row for an item that passes (exit 1), and passed with 
   flops, and no area or power work was done with them.
 - The longest scan chain is 1,017 flops against 1,000 (section 3).
 - ``port_open`` stuck at 1 in core 1's response transfer survives the testbench (section 4).
-- No closure run with ``--record`` from a fresh clone and no release run were made for r18.
+- The sign-off of r18 ran in parts from the build folder, not as one whole run. No whole run
+  with ``--record`` from a fresh clone and no release run were made for r18.
