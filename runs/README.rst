@@ -34,6 +34,7 @@ r15   2026-12-21  GDS          eead618     +10        0          +12       n/a  
 r16   2026-12-21  GDS          9a6ff81     +26        0          +12       n/a     0         25,669
 r17   2026-12-22  GDS          b99b85f     +14        0          +12       250     0         28,734
 r18   2026-12-22  GDS          5bcf214     +23        0          +12       460     0         28,734
+r19   2026-12-22  GDS          cd03996     +23        0          +12       460     0         28,734
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -67,9 +68,8 @@ The records of the runs are in this folder, one file a run:
 - ``r17-port-repairs.rst``: runs r17 and r18, the repairs of refused requests under rotating
   targets and of the stale membership after overlapping resets, a forwarding fault that the
   protocol model found in the first repair, and the sign-off of r18.
+- ``r19-whole-signoff.rst``: the whole sign-off with ``--record`` of a fresh clone of commit
+  cd03996, which rebuilt the layout of r18 with the same views.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``make signoff
-SIGNOFF_FLAGS=--record`` in run r09. The figures of the testbench, power, size and slack were
-renewed on run r18 by parts of its sign-off with ``--record``; those of the constraint audit,
-which passed on r18 without ``--record``, are still r09's. The next whole run compares its
-figures with it.
+SIGNOFF_FLAGS=--record`` in run r19. The next whole run compares its figures with it.

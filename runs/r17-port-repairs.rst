@@ -320,5 +320,6 @@ flops, exit 1) and with a row for an item that passes (exit 1), and passed with 
   flops, and no area or power work was done with them.
 - The longest scan chain is 1,017 flops against 1,000 (section 3).
 - ``port_open`` stuck at 1 in core 1's response transfer survives the testbench (section 4).
-- The sign-off of r18 ran in parts from the build folder, not as one whole run. No whole run
-  with ``--record`` from a fresh clone and no release run were made for r18.
+- The sign-off of r18 ran in parts from the build folder, not as one whole run. The whole run
+  with ``--record`` from a fresh clone followed as run r19 (``r19-whole-signoff.rst``); no
+  release run was made.

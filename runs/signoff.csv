@@ -20,5 +20,5 @@ dsmem,period_ns,1
 dsmem,power_mw,254.184
 dsmem,setup_slack_ns,0.024818
 dsmem,synth_cells,117660
-dsmem,timed_endpoints,167795
-dsmem,wire_length_um,1.67495e+06
+dsmem,timed_endpoints,192923
+dsmem,wire_length_um,1.67454e+06
