@@ -187,12 +187,12 @@ Wall time   0:22      0:10      0:38      1:34      1:34      0:56      0:45    
   ``signoff/pending``, so release 1.1 is not signed off, and no release run was made.
 - The release 1.1 targets of cells, functional netlist instances and standard-cell power are
   missed, as recorded for r18.
-- Synthesis warns twice that a change of ``clk`` or ``test_mode`` reaches the
-  asynchronous clear of the error crossing's ``request`` and, through a register, releases it.
-  The clear comes from the ``clk`` reset synchronizer, or from ``rst_n`` when ``test_mode`` is
-  1, so its release follows a ``clk`` edge by design. The sign-off times that release as a
-  recovery check (+671 ps at SS) and its crossings group passed. No pulse-width simulation with
-  cell delays was run.
+- Synthesis warns twice that a change of ``clk`` or ``test_mode`` reaches the asynchronous
+  clear of the error crossing's ``request`` and, through a register, may release it after too
+  short a pulse. The clear is the output of the ``clk`` reset synchronizer, which releases only
+  at a ``clk`` edge and which ``test_mode`` holds released, and ``test_mode`` is static in use.
+  The sign-off times the release as a recovery check (+671 ps at SS), and its crossings group
+  passed. No simulation with cell delays was run on it.
 - DRC ran on 131 of the die's 651 windows. The register files' timing, power and IR drop rest on
   typical-only views and the limits' macro power, and are estimates. No device-level LVS was
   run.
