@@ -237,6 +237,8 @@ module dsmem_target
   logic [WORD_BITS-1:0]       write_queue_word [WRITES];
   logic                       write_queue_pending;
   logic                       write_queue_space;
+  logic                       write_load;
+  logic                       operand_empty;
 
   assign head_read   = head.opcode == OP_READ;
   assign head_write  = head.opcode == OP_WRITE;
@@ -256,10 +258,14 @@ module dsmem_target
             || (|operand_hit);
 
   // An atomic on the word of the last issued atomic passes its hits and
-  // takes that atomic's result from the write register. It does not while
-  // a plain write waits in the queue, whose head can load the register on
-  // the edge of its issue.
-  assign forward = head_atomic && last_valid && last_word == head.word && !write_queue_pending;
+  // takes that atomic's result from the write register. With an operand
+  // entry valid, the last atomic has not made its final pass, and from that
+  // pass on the forwarded atomic holds the register. With none, a plain
+  // write that loads the register clears the last atomic, and a queued one
+  // could load it on the edge of this issue, so the atomic is not forwarded.
+  assign operand_empty = !(|operand_valid);
+  assign forward       = head_atomic && last_valid && last_word == head.word
+                      && !(operand_empty && write_queue_pending);
 
   // The ALU has priority for the write register over a plain write, and a
   // plain write that finds it taken waits in the write queue, so that issue
@@ -307,7 +313,7 @@ module dsmem_target
       last_valid <= 1'b0;
     end else if (issue_atomic) begin
       last_valid <= 1'b1;
-    end else if (issue_write) begin
+    end else if (issue_write || (write_load && operand_empty)) begin
       last_valid <= 1'b0;
     end
   end
@@ -609,7 +615,6 @@ module dsmem_target
 
   logic [WRITES-1:0]    write_queue_read;
   logic [WRITES-1:0]    write_queue_write;
-  logic                 write_load;
   logic                 write_push;
   logic                 write_pop;
   logic [WORD_BITS-1:0] plain_word;
@@ -637,9 +642,8 @@ module dsmem_target
     end
   end
 
-  logic [MASK_BITS-1:0] write_queue_mask          [WRITES];
-  slot_index_t          write_queue_slot          [WRITES];
-  logic [DATA_BITS-1:0] write_queue_data_inverted [WRITES];
+  logic [MASK_BITS-1:0] write_queue_mask [WRITES];
+  slot_index_t          write_queue_slot [WRITES];
 
   for (genvar i = 0; i < WRITES; i++) begin : g_write
     logic push;
@@ -668,36 +672,49 @@ module dsmem_target
     logic [WORD_BITS-1:0] word;
     logic [MASK_BITS-1:0] mask;
     slot_index_t          slot;
-    logic [DATA_BITS-1:0] data_inverted;
 
     always_ff @(posedge entry_clk) begin
-      word          <= head.word;
-      mask          <= head.mask;
-      slot          <= slot_tail;
-      data_inverted <= ~head.data;
+      word <= head.word;
+      mask <= head.mask;
+      slot <= slot_tail;
     end
 
-    assign write_queue_word[i]          = word;
-    assign write_queue_mask[i]          = mask;
-    assign write_queue_slot[i]          = slot;
-    assign write_queue_data_inverted[i] = data_inverted;
+    assign write_queue_word[i] = word;
+    assign write_queue_mask[i] = mask;
+    assign write_queue_slot[i] = slot;
   end
 
-  // Oldest plain write: the queue head, else the request at issue
+  // Oldest plain write: the queue head, else the request at issue. A
+  // queued write's data waits in its response slot, since a write's
+  // response carries no data.
+  slot_index_t          queued_slot;
+  logic [DATA_BITS-1:0] queued_data;
+
   always_comb begin
-    plain_word          = head.word;
-    plain_mask          = head.mask;
-    plain_slot          = slot_tail;
-    plain_data_inverted = ~head.data;
+    plain_word  = head.word;
+    plain_mask  = head.mask;
+    plain_slot  = slot_tail;
+    queued_slot = '0;
     for (int i = 0; i < WRITES; i++) begin
       if (write_queue_pending && write_queue_read[i]) begin
-        plain_word          = write_queue_word[i];
-        plain_mask          = write_queue_mask[i];
-        plain_slot          = write_queue_slot[i];
-        plain_data_inverted = write_queue_data_inverted[i];
+        plain_word  = write_queue_word[i];
+        plain_mask  = write_queue_mask[i];
+        plain_slot  = write_queue_slot[i];
+        queued_slot = write_queue_slot[i];
       end
     end
   end
+
+  always_comb begin
+    queued_data = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (queued_slot == slot_index_t'(i)) begin
+        queued_data = slot_data[i];
+      end
+    end
+  end
+
+  assign plain_data_inverted = write_queue_pending ? ~queued_data : ~head.data;
 
   // ----------------------------------------------------------------------
   // Write register, also the ALU result register
@@ -767,6 +784,8 @@ module dsmem_target
   logic [SLOTS-1:0]     slot_first;
   logic [SLOTS-1:0]     slot_old_select;
   logic [SLOTS-1:0]     slot_acknowledge;
+  logic [SLOTS-1:0]     slot_store;
+  logic [SLOTS-1:0]     slot_store_select;
   logic [SLOTS-1:0]     slot_valid_next;
   logic [SLOTS-1:0]     slot_ready_set;
   logic [SLOTS-1:0]     slot_ready_next;
@@ -811,6 +830,8 @@ module dsmem_target
     assign slot_old_select[i]  = alu_ready && first_pass && alu_slot_select[i];
     assign slot_first[i]       = slot_old_select[i] && write_register_free;
     assign slot_acknowledge[i] = wr_accept && wr_slot == slot_index_t'(i);
+    assign slot_store[i]        = write_push && slot_tail == slot_index_t'(i);
+    assign slot_store_select[i] = head_write && !slot_valid[i] && slot_tail == slot_index_t'(i);
     assign slot_valid_next[i]  = slot_allocate[i] || (slot_valid[i] && !slot_release[i]);
     assign slot_ready_set[i]   = (slot_land[i] && !slot_atomic[i]) || slot_acknowledge[i];
     assign slot_ready_next[i]  = !slot_allocate[i] && (slot_ready[i] || slot_ready_set[i]);
@@ -853,12 +874,14 @@ module dsmem_target
     assign slot_txn[i]    = txn;
     assign slot_dest[i]   = dest;
 
-    // Write responses carry zero data, which neither select gives. The
-    // selects leave out the late handshakes: a slot waiting for read data
-    // is neither a write slot nor the slot of the atomic at the ALU.
+    // A queued write keeps its data here until the write register takes
+    // it, and its acknowledge clears it, since write responses carry zero
+    // data, which no select gives. The selects leave out the late
+    // handshakes: a slot waiting for read data is neither a write slot nor
+    // the slot of the atomic at the ALU, and only an empty slot is stored.
     dsmem_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_land[i] || slot_first[i] || (slot_acknowledge[i] && !wr_atomic)),
+      .enable      (slot_land[i] || slot_first[i] || slot_store[i] || (slot_acknowledge[i] && !wr_atomic)),
       .test_enable (test_enable),
       .gated_clk   (slot_clk[i])
     );
@@ -867,7 +890,8 @@ module dsmem_target
 
     always_ff @(posedge slot_clk[i]) begin
       data <= ({DATA_BITS{slot_land_select[i]}} & smem_rdata)
-            | ({DATA_BITS{slot_old_select[i]}} & alu_old_data);
+            | ({DATA_BITS{slot_old_select[i]}} & alu_old_data)
+            | ({DATA_BITS{slot_store_select[i]}} & head.data);
     end
 
     assign slot_data[i] = data;
@@ -921,6 +945,10 @@ module dsmem_target
   // Slots age in issue order, so the old ones are always the oldest taken
   assert property (@(posedge clk) disable iff (!reset_n)
     issue_age[RESPONSE_AGE-1] |-> mature_count_next <= MATURE_BITS'(SLOTS));
+
+  // A forwarded atomic finds the last write-back in the write register
+  assert property (@(posedge clk) disable iff (!reset_n)
+    (alu_fire && first_pass && alu_forward) |-> wr_atomic);
 
   // A plain write never overtakes one that waits in the queue
   assert property (@(posedge clk) disable iff (!reset_n)
