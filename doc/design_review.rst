@@ -7,7 +7,8 @@ architecture as the only inputs. Concrete cases were worked through it step by s
 budgets were recomputed. Every fault that could be shown is listed below with its failing case,
 its severity, the fix now in the specification and the test or run that covers it. Findings R11
 and R12 came from the reports of the first synthesis and layout runs, R13 to R18 from a second
-review of the plan after RTL freeze, and R19 from a mutant that survived the mutant check.
+review of the plan after RTL freeze, R19 from a mutant that survived the mutant check, and R22
+to R25 from directed cases worked through the repairs of release 1.1.
 Testbench runs are named by their plusargs (``+test=...``).
 
 .. list-table::
@@ -349,3 +350,60 @@ The two faults below are in release 1.0, which is not repaired, and are fixed in
        units, section 5.1.
      - ``+test=reset_apb``, ``preset_n`` falling less than one ``pclk`` period before ``rst_n``
        rises, swept over the ``pclk`` phase
+
+Faults found in the repairs of release 1.1
+==========================================
+
+The write queue of finding R20 brought the faults below. Release 1.0, which has no write queue,
+has none of them. The layouts of runs r18 and r19 carry all four, and that of run r17 carries
+R22 (in the form in which the second atomic issues on the edge at which a queued write loads the
+register), R24 and R25. Run r20 holds the fixes of R22, R23 and R25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 29 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R22
+     - Core 3 to target 0, ``wr_ready`` low until edge 14: WRITEs to W+1, W+2 and W+3, ADD on
+       lane 2 of W, two READs of W, ADD on lane 2 of W. W+2 and W+3 waited in the write queue,
+       the first ADD's write-back took the register first, and the queued WRITEs loaded it
+       after it. The second ADD issued as forwarded once the queue was empty and took the data
+       of the WRITE to W+3 as its old word, so it returned that data and wrote it plus its
+       operand into W. The target-pipeline model passed with this fault.
+     - Serious
+     - A plain write that loads the write data register while no operand entry is valid
+       clears the last-atomic register, and no atomic is forwarded while no operand entry is
+       valid and a write waits in the queue. Target unit, section Forwarding rule.
+     - ``+test=atomics``, queued writes before a forwarded atomic, directed and random;
+       target-pipeline model
+   * - R23
+     - Core 5 to target 1: single-lane ADDs on W+1 to W+4, a WRITE to W+20, and two ADDs on
+       lane 3 of W in consecutive cycles. The WRITE waited in the write queue behind the four
+       write-backs, the rule against R22's first form kept the second ADD from being
+       forwarded, and the write-backs of W came 4 cycles apart against 1.
+     - Moderate
+     - The rule of R22 replaces the one that forbade forwarding whenever a write waited in the
+       queue, so the second ADD is forwarded and the write-backs are one cycle apart.
+     - ``+test=atomics``, atomic pair behind a queued write; ``+test=workload``, figure
+       ``same_word_atomic_cycles``
+   * - R24
+     - In the case of R23 the WRITE reaches ``wr_valid`` 9 cycles after its transfer, against
+       the requirement of 5, and so do WRITEs in rotating traffic with single-lane atomics.
+     - Moderate
+     - None. At one request a cycle no order of the write channel meets 5 for every WRITE
+       together with the read-data bound of 7 and the rate of one response a cycle
+       (specification, section 2.3). Listed as a miss in the README and in
+       ``signoff/pending``.
+     - ``+test=workload``, figure ``request_latency_cycles``
+   * - R25
+     - The 4,096 data flops of the write queues took the ``clk`` scan chains to 1,017 flops,
+       over the specification's 1,000, with the 44 scan ports of release 1.0.
+     - Minor
+     - A queued write keeps its data in its response slot, which a write's response does not
+       use. The chains hold 920 or 921 flops.
+     - Floorplan and scan check of the project

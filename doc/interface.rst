@@ -237,12 +237,17 @@ Atomic, then atomic to one word            The second uses the first one's resul
                                            the gap between them and whatever stalls of
                                            ``rd_ready`` or ``wr_ready`` fall between their
                                            reads. Two atomics on one word in consecutive
-                                           cycles forward the result in one cycle, unless
-                                           a WRITE to that target waits for its write
-                                           channel.
+                                           cycles forward the result in one cycle
+                                           (section 10.2).
 Atomic, other atomic, atomic on the first  The third waits for the first one's write; the
 word (add W, add X, add W)                 running sum of W is exact.
 Plain write, then atomic to one word       The atomic sees the written value.
+WRITE at a target whose write channel      Atomic write-backs go first. The WRITE waits
+carries atomic write-backs                 for up to four of them and reaches the shared
+                                           memory up to 9 cycles after its transfer
+                                           (section 10.2). Later accesses to its word
+                                           wait for it, and accesses to other words do
+                                           not.
 Atomic, then read to one word              The read returns the atomic's result.
 Read and write channels stalled apart      Reads and writes to different words proceed
                                            independently. Accesses to one word wait.
@@ -451,7 +456,9 @@ Atomic after atomic, one word     1       Cycles between the write-backs of two 
                                           atomics on one word sent in consecutive cycles
 ================================  ======  =========================================================
 
-A WRITE that meets write-backs of single-lane atomics at its target's write channel waits in the
-target's write queue of four entries for up to four cycles more, so its bound from request to
-shared memory is 9 cycles. Atomics that take more than one cycle (section 10.1) occupy the write
-channel for each of their cycles, so a WRITE behind them can wait longer.
+A WRITE that meets write-backs of single-lane atomics at its target's write channel waits for up
+to four cycles more, so it reaches the shared memory up to 9 cycles after its transfer and misses
+the request-to-memory bound above. The specification, section 2.3, shows that no order of the
+write channel meets that bound at one request a cycle together with the read-data bound. Atomics
+that take more than one cycle (section 10.1) occupy the write channel for each of their cycles,
+so a WRITE behind them can wait longer.

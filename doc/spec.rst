@@ -38,8 +38,8 @@ Cores                                  8, each a requester and a target
 Request and response flits             170 and 135 bits (138 with the destination)
 Throughput without contention          One request and one response per core per cycle,
                                        128 bytes a cycle each way over the eight cores
-Request to shared-memory port          At most 5 cycles, and 9 for a WRITE behind write-backs
-                                       of single-lane atomics
+Request to shared-memory port          At most 5 cycles, missed by a WRITE behind write-backs
+                                       of atomics, which takes up to 9 (section 2.3)
 Read data to response                  At most 7 cycles
 Atomic after atomic on one word        1 cycle
 Atomic lanes per target                ``ATOMIC_LANES``, 1, 2 or 4, 1 by default
@@ -158,9 +158,24 @@ target needs seven slots, which the target unit holds at every ``ATOMIC_LANES`` 
 section Response queue and operand buffer).
 
 The ALU's write-backs go first on a target's write channel. A plain write that meets one waits
-in a write queue of four entries, so that the target still issues one request a cycle. At one
-request a cycle a write waits for at most four write-backs, and the request-to-memory bound of
-section 2.2 holds for a write only when it meets none.
+in a write queue of four entries, so that the target still issues one request a cycle. A queued
+write keeps its data in its response slot, which a write's response does not use. At one
+request a cycle a write waits for at most four write-backs, so it reaches the shared-memory port
+up to 9 cycles after its transfer. This misses the bound of 5 of section 2.2, which holds for
+reads, atomics and writes that meet no write-back.
+
+No order of the write channel meets that bound at one request a cycle together with the other
+bounds. Every response of a target must leave at the same age, as shown above, and a read's
+response can leave at age 5 at the latest, or read data takes more than 7 cycles to reach the
+requester. An atomic is answered only after its write-back is accepted (section 4.2). Its read
+is accepted at age 1 and returns at age 3, so its write-back is accepted at age 5 at the
+earliest, or at age 4 with the ALU on the memory's read data. A write meets the bound only if it
+is presented at age 1, after its issue. A write that follows an atomic by four cycles (or three)
+therefore needs the one write channel on the same edge as the atomic's write-back. If the write
+went first, the atomic's response and every later response of its target would leave a cycle
+late for as long as the load lasts, which misses the read-data bound and, for a requester whose
+responses come from several targets, the rate of one response a cycle. The target keeps the
+response rate and the read-data bound, and the write waits.
 
 2.4 Throughput
 --------------
@@ -282,9 +297,10 @@ ordered, except through a release fence. The rules below implement this.
   until its last shared-memory access is accepted, that is the read for a read, the write for
   a write and the write-back for an atomic, forwarded or not. A later request to a word with an
   entry waits until the entry is retired.
-- The only exception is an atomic that enters the ALU directly after an atomic on the same
-  word while no plain write waits in the target's write queue. It takes that atomic's result
-  from the write data register instead of waiting.
+- The only exception is an atomic on the word of the last atomic that issued, when no plain
+  write has issued since, and after that atomic's last pass none has loaded the write data
+  register or waits in the write queue to load it. It enters the ALU directly after that atomic and takes its result from the write data
+  register instead of waiting (Target unit, section Forwarding rule).
 - An atomic reads and writes its word with no other access to the word in between.
 - A write or an atomic is answered only after the shared memory has accepted its write.
 - A release fence holds the request port until the core's count of outstanding writes and
@@ -317,9 +333,7 @@ The chain count follows from the flop count. At the estimate of 23,000 flops the
 domain would need 23 chains of at most 1,000, and the ``pclk`` chain would make 24. The first
 synthesis gave 38,539 flops, so the block has 44 chains, 43 for ``clk`` and one for ``pclk``,
 and the scan ports of the interface are 44 wide. With the targets' write queues and response
-ages the ``clk`` domain has 43,693 scan flops (run r18), so its chains hold 1,016 or 1,017
-flops, over the limit above. This is an open item, because a 45th chain would change the scan
-ports of the interface.
+ages the ``clk`` domain has 39,597 scan flops (run r20), so its chains hold 920 or 921 flops.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every clock gate. It is
 a high-fanout net and gets a planned buffer tree of its own in the clock tree stage, once the

@@ -34,11 +34,15 @@ on the edge after it arrives. Every request takes a response slot when it issues
 
 The write register serves the ALU first (section 1.3). A plain write that finds it taken by an
 atomic's write-back, held for a forwarded atomic, or holding a stalled write, waits in a write
-queue of four entries
-(word, byte mask, slot and data), and the register takes the oldest waiting write before a new
-one. Issue therefore goes on at one request a cycle in any mix of reads, writes and single-lane
-atomics. Under that load a write waits for at most four write-backs, because the write channel
-carries one write a cycle and each request asks for at most one.
+queue of four entries, and the register takes the oldest waiting write before a new one. A queue
+entry holds the word, byte mask and slot of the write. Its data waits in the data register of
+its response slot, which a write's response does not use, and the write handshake clears it to
+the zero data of the response. Issue therefore goes on at one request a cycle in any mix of
+reads, writes and single-lane atomics. Under that load a write waits for at most four
+write-backs, because the write channel carries one write a cycle and each request asks for at
+most one. Such a write reaches ``wr_valid`` up to four cycles after its issue, so up to 9 cycles
+after its transfer, against the bound of 5 of the Specification, section 2.2, which section 5
+explains.
 
 1.2 Read return
 ---------------
@@ -119,22 +123,32 @@ Atomic      The read register as for a read, and an operand entry is free
 3. Forwarding rule
 ==================
 
-A register holds the word of the last atomic issued. Every atomic issue sets it, and every plain
-write issue clears it. An atomic at the head whose word equals that register issues in spite of
-its hits and is marked forwarded, provided the write queue is empty. It reads memory like any atomic, but drops the data. Its first
-pass takes the old word from the write data register, which then holds the result of the last
-atomic on that word. Any other hit waits until the entry is retired.
+A register holds the word of the last atomic issued. Every atomic issue sets it. A plain write
+issue clears it, and so does a plain write that loads the write data register while no operand
+entry is valid. An atomic at the head whose word equals that register issues in spite of its
+hits and is marked forwarded, unless no operand entry is valid and a write waits in the queue.
+It reads memory like any atomic, but drops the data. Its first pass takes the old word from the
+write data register, which then holds the result of the last atomic on that word. Any other hit
+waits until the entry is retired.
 
-Three rules keep the write data register holding that result.
+The rules below keep the write data register holding that result.
 
-- A plain write loads the write data register at issue or later from the write queue, so every
-  plain write issue clears the last-atomic register.
-- No plain write loads the write data register while the atomic at the ALU has data ready, while
-  it is forwarded and before its first pass, or between two passes of one atomic. No atomic is
-  forwarded while a write waits in the queue, because the queue's head can load the register
-  on the edge at which the atomic issues, when the last atomic's write-back is accepted.
+- A plain write issued after the last atomic loads the write data register at issue or later,
+  so its issue clears the last-atomic register.
+- While an operand entry is valid, the last atomic has not made its last pass. From that pass
+  on, the forwarded atomic is the next at the ALU, and no plain write loads the write data
+  register while the atomic at the ALU has data ready, while it is forwarded and before its
+  first pass, or between two passes of one atomic. A write that waited in the queue can load the
+  register only before the last atomic's last pass, which is harmless.
+- With no operand entry valid, the last atomic has written its result, and a queued write that
+  loads the register now overwrites it. That load clears the last-atomic register, and an atomic
+  that would issue while a write waits in the queue is not forwarded, because the queue's head
+  can load the register on the edge of the issue.
 - A forwarded atomic waits for its own read data before its first pass, so the ALU takes atomics
   in the order of their reads and the dropped data never lands after the response.
+
+An assertion of the unit checks that a forwarded atomic's first pass finds the write data
+register loaded last by the ALU.
 
 The forwarded atomic is thus the next atomic to enter the ALU after the one whose result it
 takes, and no other pass comes between them. Without stalls it enters in the next cycle, and two
@@ -175,14 +189,15 @@ taken again on the next edge, so the unit has seven slots, which keep one reques
 kind (Interface specification, section 10.1). An operand entry (opcode, lanes, word, forwarded
 flag, slot and 128 bits of operand) is held from issue to the last pass, five cycles for a
 single-pass atomic, so the unit has five. A write waits in the write queue for at most four
-write-backs (section 1.1), so the queue has four entries. No size depends on ``ATOMIC_LANES``.
+write-backs (section 1.1), so the queue has four entries, and its data waits in its response
+slot. No size depends on ``ATOMIC_LANES``.
 At most seven reads are in flight, within the eight that the memory allows.
 
 4.3 Flops and cells
 -------------------
 
-The flop count at two lanes is given below. The synthesis of the block in run r18 gave 3,355
-flops and 8,829 cells for each copy of the unit at one lane. The plan's budget of 1,100 flops for
+The flop count at two lanes is given below. The synthesis of the block in run r20 gave 2,843
+flops and 8,502 cells for each copy of the unit at one lane. The plan's budget of 1,100 flops for
 the unit and 100 for the ALU is below the storage that the queue of four flits and the seven
 response slots need on their own.
 
@@ -193,9 +208,9 @@ Target queue and pointers                  688
 Read register and slot list                42
 Operand buffer, ALU state, last atomic     809
 Write register                             163
-Write queue and pointers                   656
+Write queue and pointers                   144
 Response queue, issue age and count        995
-Total                                      3,353
+Total                                      2,841
 =========================================  =====
 
 5. Throughput and latency
@@ -218,7 +233,11 @@ Flit at the head to ``rd_valid`` or         One edge (edge 3 to edge 4)
 ==========================================  ==================================================
 
 With the response age a read's response leaves two edges after its data lands, and every
-response leaves six edges after its issue without stalls. The top-level testbench measures one
+response leaves six edges after its issue without stalls.
+
+A plain write that meets write-backs of atomics issued before it reaches ``wr_valid`` up to four
+cycles late, so up to 9 cycles after its transfer, which misses the Specification's bound of 5
+(section 2.3 there gives why no order of the write channel meets it at one request a cycle). The top-level testbench measures one
 request and one response a cycle on every port with rotating targets and mixed reads, writes
 and single-lane atomics (``+test=workload``).
 
