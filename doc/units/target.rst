@@ -256,12 +256,12 @@ pass state, the last-atomic register, the response slots and the memory's read p
 only the stalls and bypasses of the RTL. Idle fields are undefined.
 
 Words have two lanes, and the ALU takes one lane a pass, so a two-lane atomic takes two passes.
-Four requests arrive in any order, each a read, a write or an add on one or both lanes of one of
-three words, which covers every interleaving of two sources. The write queue needs the third
-word. A write waits there only while the write register or the ALU holds another word, and two
-waiting writes never share a word, because the second hits the first. The words are a
-scalarset, so the checker keeps one state for each renaming of the words, about a sixth of the
-states at three words.
+Five requests arrive in any order, each a read, a write or an add on one or both lanes of one of
+three words. Five are the fewest that reach the counterexample of ``LOADS_CLEAR_LAST`` (section
+6.2). The write queue needs the third word. A write waits there only while the write register or
+the ALU holds another word, and two waiting writes never share a word, because the second hits
+the first. The words are a scalarset, so the checker keeps one state for each renaming of the
+words, about a sixth of the states at three words.
 
 The sizes of the model and of the unit are compared below.
 
@@ -275,11 +275,11 @@ Operand entries        2      5
 Write queue entries    2      4
 =====================  =====  ======
 
-With three words and four requests at most two writes wait, and a write at the head while two
-wait always hits one of the three words. The two entries of the model therefore behave as the
-four of the unit, and no write issues into a full queue. A second run with one entry
-(``WRITES`` set to 1) covers that case, a write that issues into a full queue on the edge where
-the queue's head loads the write register.
+With three words at most two writes wait, and a write at the head while two wait always hits one
+of the three words. The two entries of the model therefore behave as the four of the unit, and
+no write issues into a full queue. A second run with one entry (``WRITES`` set to 1) covers that
+case, a write that issues into a full queue on the edge where the queue's head loads the write
+register.
 
 The checks are listed below.
 
@@ -290,74 +290,126 @@ The checks are listed below.
 - The memory equals the serial result once the unit is idle.
 - No write or atomic is answered before its write is accepted.
 - A write waits in the write queue only while the write register or the ALU is busy.
-- From every reachable state, a state with every request answered can be reached. An idle edge
-  is always possible, so the checker's own deadlock check never fires, and this check is the
-  check of progress.
+- From every reachable state, a state with every request answered can be reached. Every edge
+  that changes the state moves a request on or settles a registered output, so a state from
+  which no such state can be reached leads to one whose every edge leads back to it. The
+  checker's stuttering check reports such a state and is therefore the check of progress. Once
+  every request is answered, the model starts again from reset, so that the final state is not
+  reported.
 - Covers show that each case of design review findings R1 and R2 (a), (b), (c), a forwarded
   atomic between passes, a write queued behind an atomic write-back and behind a forwarded
-  atomic, an atomic behind a queued write of its word, and full target, response and write
-  queues are reached.
+  atomic, an atomic behind a queued write of its word, a forwarded atomic whose first pass
+  follows a queued write that loaded the write register while the operand buffer was busy, and
+  full target, response and write queues are reached.
 
-The model run of this change gave the results below. The design and one-entry runs use four
-threads and each fault run one, within the limit of 300 seconds a run.
+The runs give the results below, within the limit of 300 seconds a run. The design and
+one-entry runs use four threads and each fault run one. One thread does not reach the deeper
+counterexamples of the five-request model within the limit, so each fault run uses the smallest
+size that shows its error, which is four requests, or five with single-lane adds only (``FLITS``
+set to 3). Times are those of the search, without the build of the verifier.
 
-=======================  =================================================  =================
-Run                      Result                                             States and time
-=======================  =================================================  =================
-Design                   No error, every cover reached                      928,553, 129 s
-One-entry write queue    No error                                           928,239, 135 s
-Fault runs               Each stops on its error (section 6.2)              50,024 to 927,200,
-                                                                            at most 79 s
-=======================  =================================================  =================
+==========================  ====================  =================================  ==========  ========
+Run                         Size                  Result                             States      Time (s)
+==========================  ====================  =================================  ==========  ========
+Design                      Five requests         No error, every cover reached      14,625,651  228
+One-entry write queue       Five requests         No error, every cover reached      14,619,435  228
+``READS_HOLD_ENTRY``        Four requests         Stops on its error (section 6.2)   50,024      0
+``WRITES_CLEAR_LAST``       Four requests         Stops on its error                 907,746     45
+``FORWARD_SAME_WORD``       Four requests         Stops on its error                 440,182     18
+``FORWARDED_HOLD_ENTRY``    Four requests         Stops on its error                 447,819     18
+``WRITES_WAIT_FORWARD``     Four requests         Stops on its error                 524,665     23
+``FORWARD_WAITS_READ``      Four requests         Stops on its error                 441,765     20
+``ANSWER_AFTER_WRITE``      Four requests         Stops on its error                 215,766     9
+``QUEUED_WRITES_HIT``       Four requests         Stops on its error                 60,780      1
+``LOADS_CLEAR_LAST``        Five, single-lane     Stops on its error                 939,373     43
+``FORWARD_EMPTY_QUEUE``     Four requests         Stops on its error                 888,335     47
+==========================  ====================  =================================  ==========  ========
+
+The progress check stops on a copy of the model in which a forwarded atomic never enters the
+ALU, after 426,886 states.
 
 6.2 Findings and decisions
 --------------------------
 
 Each design choice below is a constant of the model. A fault run sets it false and must stop on
-the error given. The last column names the test case in ``tests/cases`` that replays the
-counterexample.
+the error given. The last column names the test case that replays the counterexample. A name
+without an extension is a step of the cases run of the testbench, and a name ending in ``.txt``
+is a case file in ``tests/cases`` that no step replays yet.
 
-========================  ======================================  ====================================
-Choice set false          Error                                   Test case
-========================  ======================================  ====================================
-``READS_HOLD_ENTRY``      Access out of arrival order (R1)        ``target_r1_read_then_write``
-``FORWARD_SAME_WORD``     Memory differs from the serial result   ``target_r2a_add_behind_write``,
-                          (R2 (a) and (b))                        ``target_r2b_add_other_word``
-``FORWARDED_HOLD_ENTRY``  Access out of arrival order (R2 (c))    ``target_r2c_read_behind_forwarded``
-``WRITES_CLEAR_LAST``     Memory differs from the serial result   ``target_write_since_last_atomic``
-``WRITES_WAIT_FORWARD``   Memory differs from the serial result   ``target_write_while_forward_waits``
-``FORWARD_WAITS_READ``    Response data                           ``target_forward_waits_own_read``
-``ANSWER_AFTER_WRITE``    Answered before the write was accepted  ``target_atomic_answer_after_write``
-``QUEUED_WRITES_HIT``     Access out of arrival order             ``target_queued_write_hit``
-``FORWARD_QUEUE_EMPTY``   Memory differs from the serial result   None; ``+test=atomics``, step
-                                                                  write queue forward
-========================  ======================================  ====================================
+==========================  ======================================  =========================================
+Choice set false            Error                                   Test case
+==========================  ======================================  =========================================
+``READS_HOLD_ENTRY``        Access out of arrival order (R1)        ``target_r1_read_then_write``
+``FORWARD_SAME_WORD``       Memory differs from the serial result   ``target_r2a_add_behind_write``,
+                            (R2 (a) and (b))                        ``target_r2b_add_other_word``
+``FORWARDED_HOLD_ENTRY``    Access out of arrival order (R2 (c))    ``target_r2c_read_behind_forwarded``
+``WRITES_CLEAR_LAST``       Memory differs from the serial result   ``target_write_since_last_atomic``
+                            (``LOADS_CLEAR_LAST`` also false)
+``WRITES_WAIT_FORWARD``     Memory differs from the serial result   ``target_write_while_forward_waits``
+``FORWARD_WAITS_READ``      Response data                           ``target_forward_waits_own_read``
+``ANSWER_AFTER_WRITE``      Answered before the write was accepted  ``target_atomic_answer_after_write``
+``QUEUED_WRITES_HIT``       Access out of arrival order             ``target_queued_write_hit``
+``LOADS_CLEAR_LAST``        Memory differs from the serial result   ``target_loaded_write_clears_last.txt``,
+                                                                    and the step queued writes before a
+                                                                    forwarded atomic of ``+test=atomics``
+                                                                    shows the fault with seven requests
+``FORWARD_EMPTY_QUEUE``     Memory differs from the serial result   ``target_forward_on_queued_load.txt``,
+                                                                    replayed by the step write queue
+                                                                    forward of ``+test=atomics``
+==========================  ======================================  =========================================
+
+Two choices make up the forwarding rule of the unit. An atomic at the head is forwarded when the
+last-atomic register is valid and names its word, unless no operand entry is valid while a plain
+write waits in the write queue (``FORWARD_EMPTY_QUEUE``). A plain write that loads the write
+register, from the queue or at issue, on an edge at which no operand entry is valid clears the
+last-atomic register (``LOADS_CLEAR_LAST``), because the last atomic has then written its result
+and the plain write overwrites it. An atomic issued on that edge sets the register. If an operand
+entry is valid when the forwarded atomic issues, the last atomic has not yet made its final pass,
+and from that pass on the forwarded atomic holds the write register. If none is valid, no write
+waits in the queue and no plain write has loaded the register since the last atomic's final pass.
+
+Without ``LOADS_CLEAR_LAST``, a write to word A is stalled in the write register, a write to
+word B waits in the queue, and an add on word C takes the register first when the write to A is
+accepted. The write to B loads the register after the add's write-back. A read of C then issues
+and holds the read register, and a second add on C hits it, issues as forwarded and takes the
+data of the write to B as its old word. Without ``FORWARD_EMPTY_QUEUE``, the second add needs no
+read. It hits the first add's write-back and issues as forwarded on the edge at which that
+write-back is accepted, while the write to B loads the register on the same edge.
+
+An empty write queue as the only condition, without the clear on a load, does not keep the
+result, because the queue can drain before the second add issues. A copy of the model with that
+condition stops on the counterexample of ``LOADS_CLEAR_LAST``, after 939,373 states in 44 s at
+the size of that fault run, and after 13,935,643 and 11,223,453 states in 219 s and 154 s in two
+runs at the design size with four threads. At four requests it finds no error, even with four
+response slots, three operand entries and four queue entries (1,272,977 states, 18 s), because
+the second add then finds no entry of its word once the queue has drained. The read that gives
+it one is the fifth request.
+
+With ``LOADS_CLEAR_LAST`` the clear at the issue of a plain write is not needed. A plain write
+issued after the last atomic loads the write register either before that atomic's final pass,
+which overwrites it, or on an edge with no operand entry valid, which clears the last-atomic
+register. With ``WRITES_CLEAR_LAST`` alone set false, the design run finds no error (15,106,531
+states, 250 s). The unit keeps that clear, and its fault run turns off both clears.
 
 ``WRITES_CLEAR_LAST``, ``WRITES_WAIT_FORWARD`` and ``FORWARD_WAITS_READ`` guard the use of the
 write data register as the ALU result register. Without them a plain write to another word,
 issued after the last atomic, overwrites the result, a plain write takes the register while a
 forwarded atomic waits for its read, or the late read data of a forwarded atomic overwrites its
-response. ``ANSWER_AFTER_WRITE`` was added after the top-level testbench showed a fence
-completing while the write-back of an atomic ahead of it was stalled. The first version of the
-unit answered an atomic on its first pass, and the model had no check for it.
+response. ``ANSWER_AFTER_WRITE`` makes an atomic ready on the handshake of its write-back instead
+of on its first pass, so that a fence behind it completes only after the memory has taken the
+write.
 
 ``QUEUED_WRITES_HIT`` puts the write queue in the hazard table. Without it a write to word A
 waits in the queue behind a stalled write to word B, a read of word A issues, and the read and
 the write reach the port on one edge, where the read misses the write.
 
-``FORWARD_QUEUE_EMPTY`` keeps atomics from being forwarded while a write waits in the queue.
-Without it a write to word A is stalled in the write register, a write to word B waits in the
-queue, and an add on word C takes the write register first when the write to A is accepted. A
-second add on word C issues as forwarded on the edge where the first add's write-back is
-accepted, the queue's head loads the write register on the same edge, and the second add takes
-the data of the write to B as its old word.
+The forwarding rule needs no check for a pending plain access to the word. A pending plain write
+to the word means either that the last-atomic register was cleared or that the atomic issued
+after the write retired, and a pending plain read does not change the word. The rule is
+therefore one compare with the last-atomic register and one test of the operand buffer and the
+write queue.
 
-The model also showed that the forwarding rule needs no check for a pending plain access to the
-word. A pending plain write to the word means either that the last-atomic register was cleared
-or that the atomic issued after the write retired, and a pending plain read does not change the
-word. The rule is therefore one compare with the last-atomic register.
-
-The following were decided while writing the model.
+The model also supports the decisions below.
 
 - Response slots are taken at issue rather than at the handshake, so that no port valid needs a
   second gate and a write held in the write register always has its slot.
@@ -374,8 +426,7 @@ The model does not cover the items below.
 - Reset and ``port_open``, which are held inactive.
 - Operations other than add, values wider than three bits, and lane groups of more than one
   lane. These are checked by simulation of the unit at one to four lanes.
-- The full sizes, which section 6.1 compares. Four requests fill the cut-down queues. A run with
-  five requests did not finish within fifteen minutes.
+- The full sizes, which section 6.1 compares. Five requests fill the cut-down queues.
 - The response age of section 1.4. It only holds back ``out_valid`` of the head slot, and the
   model may withhold the grant for any number of edges, so every order and stall that the age
   gives is among the model's behaviours. The count of old slots is checked by an assertion of
@@ -385,6 +436,8 @@ The model does not cover the items below.
   assertion check. A slot waiting for read data is neither a write slot nor the slot of the
   atomic at the ALU, a ready ALU keeps a plain write out of the write register, and the one-hot
   copy follows the head of the operand buffer.
+- The register that holds a queued write's data, which is the data register of its response
+  slot. The model derives a write's data from the request.
 - The order in which the crossbar delivers flits, which is free.
 
 7. Reset and clock gating

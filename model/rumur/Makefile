@@ -93,14 +93,18 @@ rumur-present:
 
 TARGET_BUILD := $(BUILD)/target_pipeline
 
-# Fault runs use one thread, so that the search stops on the same error
-# every time.
-TARGET_FAULT_FLAGS := --threads 1 --pack-state off --deadlock-detection stuck
+# An idle edge is always possible, so a stuck unit shows as a state whose
+# every edge leads back to it, which the stuttering check reports. Fault
+# runs use one thread, so that the search stops on the same error every
+# time.
+TARGET_FLAGS       := --pack-state off --deadlock-detection stuttering
+TARGET_FAULT_FLAGS := --threads 1 $(TARGET_FLAGS)
 
 # Design choices and the error that each fault run must report
 TARGET_FAULTS := READS_HOLD_ENTRY WRITES_CLEAR_LAST FORWARD_SAME_WORD \
                  FORWARDED_HOLD_ENTRY WRITES_WAIT_FORWARD FORWARD_WAITS_READ \
-                 ANSWER_AFTER_WRITE QUEUED_WRITES_HIT FORWARD_QUEUE_EMPTY
+                 ANSWER_AFTER_WRITE QUEUED_WRITES_HIT LOADS_CLEAR_LAST \
+                 FORWARD_EMPTY_QUEUE
 
 target_error_READS_HOLD_ENTRY     := access to a word out of arrival order
 target_error_WRITES_CLEAR_LAST    := memory matches the serial order when idle
@@ -110,13 +114,14 @@ target_error_WRITES_WAIT_FORWARD  := memory matches the serial order when idle
 target_error_FORWARD_WAITS_READ   := response data
 target_error_ANSWER_AFTER_WRITE   := write or atomic answered before its write was accepted
 target_error_QUEUED_WRITES_HIT    := access to a word out of arrival order
-target_error_FORWARD_QUEUE_EMPTY  := memory matches the serial order when idle
+target_error_LOADS_CLEAR_LAST     := memory matches the serial order when idle
+target_error_FORWARD_EMPTY_QUEUE  := memory matches the serial order when idle
 
 target_pipeline: target_pipeline-design target_pipeline-one-entry target_pipeline-faults
 
 target_pipeline-design: target_pipeline.m | $(TARGET_BUILD)
 	cp target_pipeline.m $(TARGET_BUILD)/design.m
-	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $(TARGET_BUILD)/design.c $(TARGET_BUILD)/design.m
+	$(RUMUR) $(TARGET_FLAGS) --threads $(THREADS) --output $(TARGET_BUILD)/design.c $(TARGET_BUILD)/design.m
 	$(CC) $(VERIFY_FLAGS) -o $(TARGET_BUILD)/design $(TARGET_BUILD)/design.c -lpthread
 	timeout $(LIMIT) $(TARGET_BUILD)/design > $(TARGET_BUILD)/design.log 2>&1 || \
 	  { tail -n 40 $(TARGET_BUILD)/design.log; exit 1; }
@@ -132,7 +137,7 @@ ONE_ENTRY_EDITS := -e 's/^(  WRITES +): 2;/\1: 1;/'
 target_pipeline-one-entry: target_pipeline.m | $(TARGET_BUILD)
 	sed -E $(ONE_ENTRY_EDITS) target_pipeline.m > $(TARGET_BUILD)/one_entry.m
 	test $$(diff target_pipeline.m $(TARGET_BUILD)/one_entry.m | grep -c '^>') -eq 1
-	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $(TARGET_BUILD)/one_entry.c $(TARGET_BUILD)/one_entry.m
+	$(RUMUR) $(TARGET_FLAGS) --threads $(THREADS) --output $(TARGET_BUILD)/one_entry.c $(TARGET_BUILD)/one_entry.m
 	$(CC) $(VERIFY_FLAGS) -o $(TARGET_BUILD)/one_entry $(TARGET_BUILD)/one_entry.c -lpthread
 	timeout $(LIMIT) $(TARGET_BUILD)/one_entry > $(TARGET_BUILD)/one_entry.log 2>&1 || \
 	  { tail -n 40 $(TARGET_BUILD)/one_entry.log; exit 1; }
@@ -141,12 +146,27 @@ target_pipeline-one-entry: target_pipeline.m | $(TARGET_BUILD)
 
 # Fault runs
 # Each turns one design choice off and passes only when the verifier
-# stops on the expected error.
+# stops on the expected error. One thread searches the five-request state
+# space too slowly to reach a deep counterexample within the limit, so
+# each run is cut to the smallest size that still shows its error: four
+# requests, or five with single-lane adds only (FLITS set to 3).
 target_pipeline-faults: $(addprefix target_pipeline-fault-,$(TARGET_FAULTS))
 
+FOUR_REQUESTS := -e 's/^(  REQUESTS +): 5;/\1: 4;/'
+
+# Edits besides the choice itself, and the number of lines they change
+target_edits_LOADS_CLEAR_LAST  := -e 's/^(  FLITS +): 5;/\1: 3;/'
+target_lines_LOADS_CLEAR_LAST  := 2
+
+# The clear on a load covers every write that issues after the last
+# atomic, so this run turns that clear off too.
+target_edits_WRITES_CLEAR_LAST := $(FOUR_REQUESTS) -e 's/^(  LOADS_CLEAR_LAST +): true;/\1: false;/'
+target_lines_WRITES_CLEAR_LAST := 3
+
 target_pipeline-fault-%: target_pipeline.m | $(TARGET_BUILD)
-	sed -E 's/^(  $* +): true;/\1: false;/' target_pipeline.m > $(TARGET_BUILD)/fault_$*.m
-	test $$(diff target_pipeline.m $(TARGET_BUILD)/fault_$*.m | grep -c '^>') -eq 1
+	sed -E -e 's/^(  $* +): true;/\1: false;/' $(or $(target_edits_$*),$(FOUR_REQUESTS)) \
+	  target_pipeline.m > $(TARGET_BUILD)/fault_$*.m
+	test $$(diff target_pipeline.m $(TARGET_BUILD)/fault_$*.m | grep -c '^>') -eq $(or $(target_lines_$*),2)
 	$(RUMUR) $(TARGET_FAULT_FLAGS) --output $(TARGET_BUILD)/fault_$*.c $(TARGET_BUILD)/fault_$*.m
 	$(CC) $(VERIFY_FLAGS) -o $(TARGET_BUILD)/fault_$* $(TARGET_BUILD)/fault_$*.c -lpthread
 	! timeout $(LIMIT) $(TARGET_BUILD)/fault_$* > $(TARGET_BUILD)/fault_$*.log 2>&1

@@ -7,7 +7,7 @@
 -- the signals sampled on that edge: a flit from the request crossbar,
 -- rd_ready, wr_ready, rvalid and the response crossbar grant. port_open is
 -- held high. Sizes are cut down to the smallest at which the full
--- conditions are reached with four requests. A write waits in the write
+-- conditions are reached with five requests. A write waits in the write
 -- queue only while the write register or the ALU holds another word, and
 -- queued words differ, so the write queue needs three words. Words are a
 -- scalarset, so one state of each renaming of the words is explored.
@@ -20,12 +20,12 @@ const
   RESPONSES : 3;
   OPERANDS  : 2;
   WRITES    : 2;
-  REQUESTS  : 4;
+  REQUESTS  : 5;
   FLITS     : 5;
 
   -- Design choices
-  -- Each is true in the design. The fault runs of the Makefile set one to
-  -- false and expect the counterexample that the unit document records.
+  -- Each is true in the design. The fault runs of the Makefile turn them
+  -- off and expect the counterexamples that the unit document records.
   READS_HOLD_ENTRY     : true;
   WRITES_CLEAR_LAST    : true;
   FORWARD_SAME_WORD    : true;
@@ -34,7 +34,8 @@ const
   FORWARD_WAITS_READ   : true;
   ANSWER_AFTER_WRITE   : true;
   QUEUED_WRITES_HIT    : true;
-  FORWARD_QUEUE_EMPTY  : true;
+  LOADS_CLEAR_LAST     : true;
+  FORWARD_EMPTY_QUEUE  : true;
 
 type
   word_t     : scalarset(WORDS);
@@ -124,6 +125,9 @@ var
   last_valid   : boolean;
   last_word    : word_t;
 
+  -- Queued write loaded while the operand buffer is busy, for a cover
+  drained      : boolean;
+
   -- Response queue
   responses    : array [slot_t] of response_t;
   rsp_head     : slot_t;
@@ -190,10 +194,10 @@ begin
 end;
 
 -- ----------------------------------------------------------------------
--- Start state
+-- Reset
 -- ----------------------------------------------------------------------
 
-startstate "reset"
+procedure reset_unit();
 begin
   credits := QUEUE;
   injected := 0;
@@ -222,6 +226,7 @@ begin
   end;
   last_valid := false;
   undefine last_word;
+  drained := false;
   for s : slot_t do
     responses[s].valid := false;
     undefine responses[s].ready;
@@ -255,15 +260,9 @@ end;
 -- One clock edge
 -- ----------------------------------------------------------------------
 
-ruleset flit : 0..FLITS; word : word_t; rd_ready : boolean; wr_ready : boolean;
-        rvalid : boolean; grant : boolean do
-rule "edge"
-  (flit = 0 | (credits > 0 & injected < REQUESTS)) &
-  (!rd_ready | rd_valid) &
-  (!wr_ready | wr_valid) &
-  (!rvalid | (mem_count > 0 & mem_reads[0].aged)) &
-  (!grant | out_valid)
-==>
+-- request is read only when arrives is set
+procedure clock_edge(arrives : boolean; request : request_t; rd_ready : boolean;
+                     wr_ready : boolean; rvalid : boolean; grant : boolean);
 var
   rd_accept   : boolean;
   wr_accept   : boolean;
@@ -289,7 +288,7 @@ var
   slot        : slot_t;
   plain       : queued_t;
   entry       : queued_t;
-  request     : request_t;
+  no_operands : boolean;
 begin
   -- Handshakes on this edge
   rd_accept := rd_valid & rd_ready;
@@ -310,6 +309,7 @@ begin
     else
       base := wr_data;
     end;
+    cover "forwarded atomic after a queued write drained" first_pass & op.forward & drained;
     pass_lane := 0;
     if !(op.lanes[0] & !done_lanes[0]) then
       pass_lane := 1;
@@ -329,6 +329,7 @@ begin
   wr_free := (!wr_valid | wr_accept) & !alu_fire & !alu_hold;
   wr_pending := write_count > 0;
   wr_space := write_count < WRITES | wr_free;
+  no_operands := operand_count = 0;
 
   -- Hazard check and issue decision at the queue head
   issue := false;
@@ -359,8 +360,8 @@ begin
     if FORWARD_SAME_WORD then
       forward_ok := forward_ok & last_word = head.word;
     end;
-    if FORWARD_QUEUE_EMPTY then
-      forward_ok := forward_ok & write_count = 0;
+    if FORWARD_EMPTY_QUEUE then
+      forward_ok := forward_ok & !(no_operands & wr_pending);
     end;
     rd_free := !rd_valid | rd_accept;
     switch head.kind
@@ -459,6 +460,13 @@ begin
     assert !updating[responses[rsp_head].id] | written[responses[rsp_head].id]
       "write or atomic answered before its write was accepted";
     answered[responses[rsp_head].id] := true;
+
+    -- The checker record of an answered request is dropped, so that
+    -- states that differ only in it are merged.
+    undefine expected[responses[rsp_head].id];
+    undefine updating[responses[rsp_head].id];
+    undefine written[responses[rsp_head].id];
+
     responses[rsp_head].valid := false;
     undefine responses[rsp_head].ready;
     undefine responses[rsp_head].arrived;
@@ -502,6 +510,9 @@ begin
       end;
       undefine operands[operand_count - 1];
       operand_count := operand_count - 1;
+      if operand_count = 0 then
+        drained := false;
+      end;
       for i : lane_t do
         done_lanes[i] := false;
       end;
@@ -558,9 +569,18 @@ begin
   end;
 
   -- The write register takes the oldest plain write, the write queue
-  -- keeps the others
+  -- keeps the others. With no operand entry at the edge, the last atomic
+  -- has written its result and the plain write overwrites it. An atomic
+  -- issued on this edge stays the last.
   if wr_free & (wr_pending | issue_write) then
+    if LOADS_CLEAR_LAST & no_operands & !(issue & head.kind = ATOMIC) then
+      last_valid := false;
+      undefine last_word;
+    end;
     if wr_pending then
+      if !no_operands then
+        drained := true;
+      end;
       plain := writes[0];
       for i : 0..WRITES-1 do
         if i < write_count - 1 then
@@ -598,8 +618,7 @@ begin
   in_credit := issue;
 
   -- Crossbar delivers a flit, applied to the reference in arrival order
-  if flit != 0 then
-    request := flit_request(flit, word, injected);
+  if arrives then
     updating[request.id] := request.kind != READ;
     queue[queue_count] := request;
     queue_count := queue_count + 1;
@@ -625,6 +644,52 @@ begin
     injected := injected + 1;
   end;
 end;
+
+-- ----------------------------------------------------------------------
+-- Rules
+-- ----------------------------------------------------------------------
+
+-- The edge without a flit is a rule of its own, so that it is not fired
+-- once for every word.
+ruleset rd_ready : boolean; wr_ready : boolean; rvalid : boolean; grant : boolean do
+  rule "edge"
+    (!rd_ready | rd_valid) &
+    (!wr_ready | wr_valid) &
+    (!rvalid | (mem_count > 0 & mem_reads[0].aged)) &
+    (!grant | out_valid)
+  ==>
+  var
+    none : request_t;
+  begin
+    clock_edge(false, none, rd_ready, wr_ready, rvalid, grant);
+  end;
+
+  ruleset flit : 1..FLITS; word : word_t do
+    rule "edge with a flit"
+      credits > 0 & injected < REQUESTS &
+      (!rd_ready | rd_valid) &
+      (!wr_ready | wr_valid) &
+      (!rvalid | (mem_count > 0 & mem_reads[0].aged)) &
+      (!grant | out_valid)
+    ==>
+    begin
+      clock_edge(true, flit_request(flit, word, injected), rd_ready, wr_ready, rvalid, grant);
+    end;
+  end;
+end;
+
+startstate "reset"
+begin
+  reset_unit();
+end;
+
+-- The unit starts again once every request is answered, so that only a
+-- stuck state has no edge that leaves it
+rule "start again"
+  injected = REQUESTS & (forall i : id_t do answered[i] end)
+==>
+begin
+  reset_unit();
 end;
 
 -- ----------------------------------------------------------------------
@@ -644,9 +709,6 @@ invariant "no ALU state without an atomic"
 
 invariant "a write waits only while the write register or the ALU is busy"
   write_count > 0 -> (wr_valid | operand_count > 0);
-
-liveness "every request answered"
-  injected = REQUESTS & (forall i : id_t do answered[i] end);
 
 -- Design review cases reached
 cover "R1 write waits behind a stalled read of its word"
