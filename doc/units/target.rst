@@ -333,8 +333,7 @@ ALU, after 426,886 states.
 
 Each design choice below is a constant of the model. A fault run sets it false and must stop on
 the error given. The last column names the test case that replays the counterexample. A name
-without an extension is a step of the cases run of the testbench, and a name ending in ``.txt``
-is a case file in ``tests/cases`` that no step replays yet.
+without an extension is a step of the cases run of the testbench.
 
 ==========================  ======================================  =========================================
 Choice set false            Error                                   Test case
@@ -349,12 +348,12 @@ Choice set false            Error                                   Test case
 ``FORWARD_WAITS_READ``      Response data                           ``target_forward_waits_own_read``
 ``ANSWER_AFTER_WRITE``      Answered before the write was accepted  ``target_atomic_answer_after_write``
 ``QUEUED_WRITES_HIT``       Access out of arrival order             ``target_queued_write_hit``
-``LOADS_CLEAR_LAST``        Memory differs from the serial result   ``target_loaded_write_clears_last.txt``,
+``LOADS_CLEAR_LAST``        Memory differs from the serial result   ``target_loaded_write_clears_last``,
                                                                     and the step queued writes before a
                                                                     forwarded atomic of ``+test=atomics``
                                                                     shows the fault with seven requests
-``FORWARD_EMPTY_QUEUE``     Memory differs from the serial result   ``target_forward_on_queued_load.txt``,
-                                                                    replayed by the step write queue
+``FORWARD_EMPTY_QUEUE``     Memory differs from the serial result   ``target_forward_on_queued_load``,
+                                                                    also replayed by the step write queue
                                                                     forward of ``+test=atomics``
 ==========================  ======================================  =========================================
 
