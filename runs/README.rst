@@ -8,7 +8,7 @@ Dosso-DSMEM run log
 Each run that decided something is listed below, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree the
 clocks are ideal and the wires are estimated from placement. The WNS and hold of r04 to r09 are
-the flow's, after routing, and those of r12 to r18 the flow's after the ECO stage, as is their
+the flow's, after routing, and those of r12 to r20 the flow's after the ECO stage, as is their
 cell area. Overflow is in tracks over
 all gcell edges at global routing. Area is the standard-cell area without macros.
 
@@ -35,6 +35,7 @@ r16   2026-12-21  GDS          9a6ff81     +26        0          +12       n/a  
 r17   2026-12-22  GDS          b99b85f     +14        0          +12       250     0         28,734
 r18   2026-12-22  GDS          5bcf214     +23        0          +12       460     0         28,734
 r19   2026-12-22  GDS          cd03996     +23        0          +12       460     0         28,734
+r20   2026-12-23  GDS          9dc9752     +21        0          +12       240     0         27,594
 ====  ==========  ===========  ==========  =========  =========  ========  ======  ========  ==========
 
 2. Records
@@ -70,6 +71,10 @@ The records of the runs are in this folder, one file a run:
   protocol model found in the first repair, and the sign-off of r18.
 - ``r19-whole-signoff.rst``: the whole sign-off with ``--record`` of a fresh clone of commit
   cd03996, which rebuilt the layout of r18 with the same views.
+- ``r20-write-queue-repair.rst``: the faults of the write queue (an atomic on a queued write's
+  data, lost forwarding behind a queued write, scan chains over 1,000 flops), their tests and
+  repair, the request latency that misses 5, and the whole sign-off with ``--record`` of a fresh
+  clone of commit 9dc9752.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``make signoff
-SIGNOFF_FLAGS=--record`` in run r19. The next whole run compares its figures with it.
+SIGNOFF_FLAGS=--record`` in run r20. The next whole run compares its figures with it.
