@@ -883,16 +883,20 @@ Figure                            Meaning                                       
                                   same windows                                              128
 ``atomic_lanes``,                 Words processed per target per cycle, full-mask atomics   Ratio at
 ``atomic_words_per_cycle``        other than CAS on distinct words                          least 1.0
-``request_latency_cycles``        Largest request latency without contention, READs and     At most 5
-                                  WRITEs
-``mixed_request_latency_cycles``  The same with single-lane atomics in the traffic          At most 9
+``request_latency_cycles``        Largest request latency without contention, over every    At most 5
+                                  request of the workload's traffic
+``plain_request_latency_cycles``  The same over READs and WRITEs alone                      None
+``mixed_request_latency_cycles``  The same over the rotating phases with single-lane        None
+                                  atomics
 ``read_return_cycles``            Largest read-data return without contention               At most 7
-``same_word_atomic_cycles``       Cycles between back-to-back atomics on one word           At most 1
+``same_word_atomic_cycles``       Cycles between back-to-back atomics on one word, also     At most 1
+                                  behind a WRITE that waits at their target
 ``power_window_end_ns``           End of the traffic whose activity gives the power         None
 ================================  ========================================================  =========
 
-The limits hold no goal for ``mixed_request_latency_cycles``, and the testbench fails the run
-above 9.
+The testbench fails the run when ``plain_request_latency_cycles`` exceeds 5 or
+``mixed_request_latency_cycles`` exceeds 9. The goal of ``request_latency_cycles`` is missed by a
+WRITE behind atomic write-backs (section 2.3), which ``signoff/pending`` lists.
 
 12. Protocol models
 ===================
